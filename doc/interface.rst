@@ -1,0 +1,434 @@
+=======================
+Vetchling-DSC interface
+=======================
+
+The engine is seen from outside through two AXI4-Stream ports on npu_clk, one
+for activations in and one for results out, and a 32-bit AHB-Lite slave on
+hclk, through which you load the weights and parameters, configure and start
+a layer and read the status. This document gives every port, register and
+memory layout, and the outcome wherever two requests can meet on one address
+or resource. The function is defined in the Vetchling-DSC specification.
+
+Every output is driven from a flop, and no input reaches an output through
+logic alone.
+
+Ports
+=====
+
+==============  ====  =====  =======  ============  ====================================
+Port            Dir   Width  Clock    Budget        Description
+==============  ====  =====  =======  ============  ====================================
+``npu_clk``     in    1                             engine clock, 943 ps
+``npu_rst_n``   in    1      none     asynchronous  npu domain reset, active low
+``hclk``        in    1                             AHB clock, 2.5 ns, asynchronous to
+                                                    npu_clk
+``hresetn``     in    1      hclk     1.1 ns        hclk domain reset, active low,
+                                                    synchronous
+``act_tdata``   in    64     npu_clk  400 ps        input beat, byte i is channel 8b+i
+                                                    of one pixel, unsigned
+``act_tvalid``  in    1      npu_clk  400 ps        input beat valid
+``act_tready``  out   1      npu_clk  400 ps        input beat accepted, from a flop
+``act_tlast``   in    1      npu_clk  400 ps        last beat of an input row
+``res_tdata``   out   64     npu_clk  450 ps        result beat, byte i is output
+                                                    channel 8b+i of one pixel
+``res_tvalid``  out   1      npu_clk  450 ps        result beat valid, from a flop
+``res_tready``  in    1      npu_clk  450 ps        result beat accepted
+``res_tlast``   out   1      npu_clk  450 ps        last beat of a result row, from a
+                                                    flop
+``hsel``        in    1      hclk     1.1 ns        slave select
+``htrans``      in    2      hclk     1.1 ns        transfer type
+``hwrite``      in    1      hclk     1.1 ns        write transfer
+``hsize``       in    3      hclk     1.1 ns        transfer size, only 3'b010 supported
+``hready``      in    1      hclk     1.1 ns        previous transfer done on the bus
+``haddr``       in    16     hclk     1.1 ns        byte address
+``hwdata``      in    32     hclk     1.1 ns        write data
+``hreadyout``   out   1      hclk     1.1 ns        transfer done, from a flop
+``hresp``       out   1      hclk     1.1 ns        error response, from a flop
+``hrdata``      out   32     hclk     1.1 ns        read data, from flops
+``scan_en``     in    1      both     40%           scan shift enable
+``scan_mode``   in    1      none     static        test mode, 0 in function mode
+``scan_in``     in    8      both     40%           scan data into chain i
+``scan_out``    out   8      npu_clk  40%           scan data out of chain i
+==============  ====  =====  =======  ============  ====================================
+
+The budget is the external delay at the port, for inputs and outputs alike. In
+shift mode every port has 40% of its clock period. ``scan_in[7]`` feeds the
+hclk flops at the head of chain 7, and ``scan_in[6:0]`` feed npu_clk flops.
+The chains exist in the netlist after stitching. In the RTL, ``scan_in`` is not
+read and ``scan_out`` is 0. ``hburst``, ``hprot`` and ``hmastlock`` are not
+ports.
+
+Activation stream
+=================
+
+A beat is transferred at a rising edge of npu_clk with ``act_tvalid`` and
+``act_tready`` both high. ``act_tready`` is high only while a layer runs
+(STATUS.busy set) and the layer has not yet taken all of its input beats. It is
+low while the engine is idle, while the npu domain is in reset, and after the
+last input beat of a layer until the next start. It can also fall for any
+number of cycles during a layer, for example while the depthwise unit holds
+the row SRAMs.
+
+A layer with C_in channels, stride s and R output rows takes s x R + 2 rows of
+18 x C_in / 8 beats each. Within a row, beat k carries pixel x = k mod 18 of
+channel block b = k div 18. The beats are thus in channel blocks of 8 ascending
+and, within a block, in pixels 0 to 17 ascending. Byte i of the beat is channel
+8b + i. At stride 2, column 17 of every row and the whole last row of the layer
+are accepted and never read, and you must still send them.
+
+===========================  ============================  ============================
+Layer                        Beats a row                   Beats a layer
+===========================  ============================  ============================
+C_in = 64, stride 1, R = 16  144                           18 x 144 = 2,592
+C_in = 24, stride 2, R = 8   54                            18 x 54 = 972
+C_in = 8, stride 1, R = 1    18                            3 x 18 = 54
+===========================  ============================  ============================
+
+``act_tlast`` must be high on the last beat of each row (beat 18 x C_in / 8 - 1)
+and low on every other beat. The engine counts beats by the configured size
+and only checks ``act_tlast``. A high ``act_tlast`` on a beat that is not the
+last of a row, or a low one on the last beat of a row, sets STATUS.tlast_error,
+and the engine keeps counting by the configured size.
+
+Result stream
+=============
+
+A beat is transferred at a rising edge of npu_clk with ``res_tvalid`` and
+``res_tready`` both high. Once ``res_tvalid`` is high, it stays high and
+``res_tdata`` and ``res_tlast`` stay unchanged until the beat is transferred.
+The only exception is an npu reset, which takes ``res_tvalid`` low. You may
+hold ``res_tready`` low for any number of cycles. The engine then stops without
+losing data.
+
+The R result rows of a layer leave in order. A row has W = 16 pixels at stride
+1 and W = 8 at stride 2, and C_out / 8 x W beats. Within a row, beat k carries
+pixel x = k mod W of output channel block b = k div W, and byte i is output
+channel 8b + i. ``res_tlast`` is high on the last beat of each row and low on
+every other beat. A 64-to-64 layer at stride 1 sends 128 beats a row.
+
+Register map
+============
+
+The map uses ``haddr[15:0]`` as a byte address. Every register is 32 bits wide
+and only aligned 32-bit transfers are supported.
+
+========================================  ===========  =======  ==========================
+Address                                   Name         Access   Contents
+========================================  ===========  =======  ==========================
+0x0000 + 16w + 4l (w 0 to 255, l 0 to 3)  WEIGHT       R/W      lane l (bits 32l+31:32l)
+                                                                of weight SRAM word w
+0x1000 + 8w + 4l (w 0 to 255, l 0 to 1)   PARAM        R/W      lane l (bits 32l+31:32l)
+                                                                of parameter SRAM word w
+0x2000                                    CTRL         W        layer start
+0x2004                                    LAYER        R/W      layer configuration
+0x2008                                    STATUS       R/W1C    busy, npu ready, stream
+                                                                error
+0x200C                                    ROWS_DONE    R        result rows completed
+                                                                since the last start
+0x2010                                    BUSY_CYCLES  R        npu_clk cycles with busy
+                                                                set since the last start
+========================================  ===========  =======  ==========================
+
+Every other address (0x1800 to 0x1FFF, and 0x2014 to 0xFFFF) is unmapped.
+
+WEIGHT and PARAM
+----------------
+
+A write to WEIGHT lanes 0, 1 or 2 goes to a staging register for that lane. A
+write to lane 3 of word w writes SRAM word w with {lane 3 data, staged lane 2,
+staged lane 1, staged lane 0}. There is one staging register a lane, shared by
+all words, so you must write lanes 0, 1 and 2 of a word before its lane 3, with
+no other WEIGHT write in between. PARAM works the same way with one staging
+register. A write to lane 0 stages, and a write to lane 1 of word w writes
+{lane 1 data, staged lane 0} to word w.
+
+A read of WEIGHT or PARAM reads SRAM word w and returns lane l. The staging
+registers cannot be read. They have no reset, keep their contents through an
+npu reset, and are unknown after power-up. The SRAM contents have no reset
+value.
+
+CTRL
+----
+
+====  =============  ==========  ==========  =========================================
+Bits  Field          Access      Reset       Meaning
+====  =============  ==========  ==========  =========================================
+0     start          W           0           1 starts a layer with the current LAYER
+                                             value, 0 has no effect
+31:1                 W           0           ignored
+====  =============  ==========  ==========  =========================================
+
+CTRL reads 0.
+
+LAYER
+-----
+
+=================  ===========  ========  ========  ==================================
+Bits               Field        Access    Reset     Meaning
+=================  ===========  ========  ========  ==================================
+2:0                cin_blocks   R/W       0         C_in = 8 x (cin_blocks + 1)
+6:4                cout_blocks  R/W       0         C_out = 8 x (cout_blocks + 1)
+8                  stride2      R/W       0         1 for stride 2, 0 for stride 1
+20:16              rows         R/W       1         output rows R, 1 to 16 at stride
+                                                    1, 1 to 8 at stride 2
+3, 7, 15:9, 31:21               R         0         writes ignored, read 0
+=================  ===========  ========  ========  ==================================
+
+The reset value is 0x0001_0000. A write with rows = 0, rows above 16, or
+stride2 = 1 with rows above 8 gets ERROR and leaves LAYER unchanged.
+
+STATUS
+------
+
+====  =============  ==========  ==========  =========================================
+Bits  Field          Access      Reset       Meaning
+====  =============  ==========  ==========  =========================================
+0     busy           R           0           a layer runs, from the start until its
+                                             last result beat is accepted
+1     npu_ready      R           1           reads 1 when read through the handshake
+                                             and 0 while the npu side is in reset as
+                                             seen by the hclk side
+2     tlast_error    R/W1C       0           an ``act_tlast`` mismatch was seen
+                                             (sticky, write 1 to clear)
+31:3                 R           0           read 0
+====  =============  ==========  ==========  =========================================
+
+Busy rises in the cycle of the start and falls after the cycle in which the
+result beat with ``res_tlast`` of the last row is accepted. A start does not
+clear tlast_error. A mismatch in the same npu_clk cycle as a clearing write
+leaves the bit set. Writing 0 to a bit, and writing bits 0, 1 and 31:3, has no
+effect. STATUS reads 0x0000_0002 when the engine is idle with no error.
+
+ROWS_DONE and BUSY_CYCLES
+-------------------------
+
+ROWS_DONE counts the result rows whose last beat has been accepted since the
+last start. BUSY_CYCLES counts every npu_clk cycle in which busy is set, from
+the cycle of the start to the cycle in which the last result beat is accepted,
+and wraps at 2^32. Both are cleared at a start and reset to 0. A read returns
+the value in the npu_clk cycle in which the access is performed.
+
+AHB-Lite transfers
+==================
+
+A transfer starts with ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ, which
+are treated alike. IDLE and BUSY transfers get a zero-wait OKAY response. Only
+transfers with ``hsize`` = 3'b010 and ``haddr[1:0]`` = 0 are supported.
+
+Every response ends with ``hreadyout`` high. An OKAY response has ``hresp``
+low, and ``hrdata`` is valid in that cycle of a read only. An ERROR response
+takes two cycles, the first with ``hreadyout`` low and ``hresp`` high, the
+second with both high. A transfer that gets ERROR changes nothing.
+
+Handshake and wait states
+-------------------------
+
+Every access except a STATUS read during an npu reset crosses to npu_clk
+through a four-phase handshake (``req`` from hclk to npu_clk, ``ack`` back),
+and ``hreadyout`` stays low until its answer is back. The number of wait
+states is not fixed, because it depends on the phase of the two clocks, and a
+master must not rely on it. The figures below are derived from the synchronizer
+depths and have not been measured.
+
+======================  ================================================================
+Step                    Cycles
+======================  ================================================================
+request raised          1 to 2 hclk
+access on the npu side  4 to 6 npu_clk (about 2 hclk)
+answer back             3 to 4 hclk
+total, handshake idle   about 6 to 8 hclk
+return to zero          about 4 hclk more for an access that follows at once
+======================  ================================================================
+
+The request registers are loaded and ``req`` is raised. ``req`` passes the npu
+side's synchronizer, the access is performed (an SRAM read has its data one
+cycle later) and ``ack`` is raised. ``ack`` passes the hclk side's
+synchronizer, and the response is captured and driven. Before the next request,
+``req`` and then ``ack`` must return low.
+
+An access whose ``req`` was lowered without an ``ack`` (after an npu reset, or
+after ``hresetn`` with the npu side in reset) makes the next request wait at
+least 4 hclk cycles and then until the synchronized ``ack`` is low.
+
+Errors
+------
+
+Each of these transfers gets ERROR and changes nothing. The number of wait
+states before an ERROR response is not fixed.
+
+=========  =============================================================================
+When       Transfer
+=========  =============================================================================
+always     ``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0
+always     any access to an unmapped address
+always     write to ROWS_DONE or BUSY_CYCLES
+always     write to LAYER with rows 0, above 16, or above 8 at stride 2
+busy set   write or read of WEIGHT or PARAM, any lane
+busy set   write to LAYER
+busy set   write to CTRL with bit 0 = 1
+npu reset  every access except a STATUS read, while the hclk side sees the npu side in
+           reset
+=========  =============================================================================
+
+Busy is taken in the npu_clk cycle in which the access is performed. A write
+to CTRL with bit 0 = 0 while busy gets OKAY and has no effect. An access that
+is in flight when a reset asserts may also get ERROR, and what it leaves behind
+is given under `Where requests meet`_.
+
+Memory layouts
+==============
+
+Parameter SRAM
+--------------
+
+The parameter SRAM holds 256 words of 64 bits. Taps are signed 8-bit, tap k of
+a channel being kernel position k = 3 x ky + kx.
+
+===================  =======================  =========================================
+Word                 Bits                     Contents
+===================  =======================  =========================================
+2c (c 0 to 63)       8k+7:8k (k 0 to 7)       tap k of depthwise channel c
+2c + 1               7:0                      tap 8 of channel c, bits 63:8 ignored
+128 + c              15:0, 47:16, 53:48       depthwise scale (signed), bias (signed),
+                                              shift of channel c, bits 63:54 ignored
+192 + o (o 0 to 63)  15:0, 47:16, 53:48       pointwise scale (signed), bias (signed),
+                                              shift of output o, bits 63:54 ignored
+===================  =======================  =========================================
+
+Through PARAM, a requantization word is scale in lane 0 bits 15:0, bias in
+{lane 1 bits 15:0, lane 0 bits 31:16} and shift in lane 1 bits 21:16. A layer
+uses words 2c, 2c + 1 and 128 + c for c below C_in, and 192 + o for o below
+C_out.
+
+Weight SRAM
+-----------
+
+The weight SRAM holds 256 words of 128 bits. Byte j (bits 8j+7:8j) of word
+4c + q is the signed weight W[16q + j][c] from input channel c to output o =
+16q + j. Through WEIGHT this places W[o][c] in byte (o mod 4) of the lane at
+address 64c + 4 x (o div 4). A layer uses words 4c + q for c below C_in and q
+below C_out / 16, rounded up.
+
+Compacted entries and the bank ring
+-----------------------------------
+
+The banks cannot be reached from the ports. Their format is given for the
+model and for checks inside the testbench.
+
+=====  =================================================================================
+Bits   Entry field
+=====  =================================================================================
+7:0    value (0 to 255)
+11:8   column (0 to 15, 0 to 7 at stride 2)
+12     end of channel
+15:13  0
+=====  =================================================================================
+
+A bank word of 32 bits holds two entries, the even one in bits 15:0. For every
+channel in ascending order, the compactor writes the nonzero pixels in
+ascending column, the last of them with end of channel set, then null entries
+(all 16 bits zero) up to the next multiple of 4. A channel starts at an entry
+index that is a multiple of 4 and takes 4, 8, 12 or 16 entries. An all-zero
+channel is one entry with end of channel set, column 0 and value 0 (0x1000),
+and three null entries. The ring has 1,024 words, and ring word w is in bank
+(w mod 4) at bank address (w div 4) mod 256. The ring pointers start at 0 at
+each layer start.
+
+Resets
+======
+
+=================  =================================  =================================
+Port               npu reset alone (``npu_rst_n``)    hclk reset alone (``hresetn``)
+=================  =================================  =================================
+Activation stream  ``act_tready`` falls at the third  no effect
+                   or fourth npu_clk edge after
+                   ``npu_rst_n`` falls and stays low
+                   until a new start. Beats accepted
+                   before are dropped.
+Result stream      ``res_tvalid`` falls at the same   no effect, a layer in progress
+                   edge and stays low. The current    completes
+                   row is cut short without
+                   ``res_tlast``.
+AHB-Lite           ERROR for every access except a    ``hreadyout`` high and ``hresp``
+                   STATUS read, which gets OKAY with  low from the first hclk edge with
+                   0, while the hclk side sees the    ``hresetn`` low
+                   reset
+Registers          LAYER, STATUS, ROWS_DONE and       no effect
+                   BUSY_CYCLES to their reset
+                   values, busy cleared
+SRAMs              contents kept, except a word       no effect
+                   being written in the cycle in
+                   which the reset takes effect
+=================  =================================  =================================
+
+The internal npu reset releases within four npu_clk cycles after ``npu_rst_n``
+rises, and the hclk side sees the release 2 to 3 hclk cycles later. An access
+in the first cycle after the hclk side sees the release is performed normally,
+after the hold-off above if a request was dropped. STATUS then reads npu_ready
+= 1. After ``hresetn`` rises, the slave takes a transfer in the first cycle. An
+access to the npu side waits with ``hreadyout`` low until a handshake left in
+flight has ended, and is then performed normally.
+
+Where requests meet
+===================
+
++-----------------------------------+-------------------------------------------------------+
+| Requests                          | Outcome                                               |
++===================================+=======================================================+
+| AHB read of CTRL, LAYER, STATUS,  | OKAY with the value in the npu_clk cycle of the       |
+| ROWS_DONE or BUSY_CYCLES while    | access                                                |
+| busy                              |                                                       |
++-----------------------------------+-------------------------------------------------------+
+| AHB write to STATUS while busy    | OKAY, tlast_error cleared if bit 2 is 1               |
++-----------------------------------+-------------------------------------------------------+
+| AHB access to WEIGHT or PARAM,    | ERROR, nothing changes (staging registers included)   |
+| write to LAYER, or start, while   |                                                       |
+| busy                              |                                                       |
++-----------------------------------+-------------------------------------------------------+
+| AHB access near the end of a      | decided by busy in the npu_clk cycle in which the     |
+| layer                             | access is performed. A start may thus get ERROR or    |
+|                                   | start the next layer, and the response tells which.   |
++-----------------------------------+-------------------------------------------------------+
+| AHB access while the npu side is  | ERROR, nothing changes. A STATUS read gets OKAY with  |
+| in reset                          | 0.                                                    |
++-----------------------------------+-------------------------------------------------------+
+| AHB access in flight when         | OKAY or ERROR. The access is performed at most once.  |
+| ``npu_rst_n`` asserts             | After ERROR, a written SRAM word holds the old value, |
+|                                   | the new value, or an unknown value if it was being    |
+|                                   | written as the reset took effect, so rewrite it.      |
++-----------------------------------+-------------------------------------------------------+
+| AHB access in flight when         | performed once or not at all, its answer is           |
+| ``hresetn`` asserts               | discarded, and the next access waits until that       |
+|                                   | handshake has ended                                   |
++-----------------------------------+-------------------------------------------------------+
+| ``npu_rst_n`` and ``hresetn``     | each domain as alone. ``req`` is lowered and the next |
+| together                          | request waits the hold-off.                           |
++-----------------------------------+-------------------------------------------------------+
+| Two WEIGHT or PARAM write         | the commit takes whatever each staging register last  |
+| sequences interleaved             | received, and the order is the master's               |
+|                                   | responsibility                                        |
++-----------------------------------+-------------------------------------------------------+
+| Tlast mismatch and a clearing     | tlast_error stays set                                 |
+| STATUS write in one npu_clk cycle |                                                       |
++-----------------------------------+-------------------------------------------------------+
+| Depthwise and pointwise reads of  | the depthwise unit is granted. The pointwise unit     |
+| the parameter SRAM in one cycle   | keeps its request and address and is granted in the   |
+|                                   | first cycle without a depthwise request. Read data is |
+|                                   | valid in the cycle after the grant.                   |
++-----------------------------------+-------------------------------------------------------+
+| AHB and a convolution unit on the | never meet, because the AHB side is refused while     |
+| parameter or weight SRAM          | busy and the units read only while busy               |
++-----------------------------------+-------------------------------------------------------+
+| Pointwise read and compactor      | the read is performed and the write waits in the      |
+| write on one bank in one cycle    | 4-word queue. Writes leave the queue in ring order.   |
+|                                   | They never target a word of a row that is still being |
+|                                   | read.                                                 |
++-----------------------------------+-------------------------------------------------------+
+| Input write and depthwise read on | the read is performed and the beat waits in the skid  |
+| one row SRAM in one cycle         | buffer, where it may drop ``act_tready``. A write     |
+|                                   | only targets a block that the depthwise unit has      |
+|                                   | finished.                                             |
++-----------------------------------+-------------------------------------------------------+
+| Input beats offered while idle or | not accepted (``act_tready`` low) until the next      |
+| after the layer's last input beat | start                                                 |
++-----------------------------------+-------------------------------------------------------+
