@@ -1,0 +1,42 @@
+# Tools and their options
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Every run is pinned to this many threads
+THREADS ?= 4
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_VT ?= RVT LVT
+SYNTH_EFFORT ?= high
+SYNTH_MACROS = fakeram_256x64 fakeram7_256x32 fakeram_256x128
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+SYNTH_RUN = PLATFORM_DIR='$(PLATFORM_DIR)' SYNTH_THREADS=$(THREADS) SYNTH_VT='$(SYNTH_VT)' \
+            SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MACROS='$(SYNTH_MACROS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+            $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route: plain OpenROAD scripts, one session a stage
+PNR_TOOL = laypnr
+PNR_RUN = PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_THREADS=$(THREADS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# $(call pnr_run,record,script,checks) runs a stage that stops at anything the tool drops or
+# guesses, such as a constraint that matches nothing, and ends it on the named checks. Two
+# messages pass: the kit's fast RVT library lacks three arcs of the slow one (STA-1122), and
+# reports that name no corner take the first, the slow one (STA-1556).
+pnr_run = PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_THREADS=$(THREADS) PNR_STAGE_SCRIPT=$(2) PNR_STAGE_CHECKS='$(3)' \
+          $(PNR_TOOL) -threads $(THREADS) -no_splash --no-guess --allow STA-1122,STA-1556 \
+          --run-record $(1) -exit tools/pnr_stage.tcl
+
+# Checks that end each stage. Setup and hold wait for the clock tree, and the scan inputs are
+# timed only once the chains are stitched.
+PNR_CHECKS_2_1_floorplan = clocked timed
+PNR_CHECKS_2_2_scan_swap = clocked
+PNR_CHECKS_2_3_pdn = power_grid
+PNR_CHECKS_3_1_global_place = clocked
+PNR_CHECKS_3_2_scan_stitch = clocked timed
+PNR_CHECKS_3_place = placement clocked timed
+
+# Simulation and equivalence
+SIM_TOOL = poppy
+LEC_TOOL = eqcheck
