@@ -1,0 +1,92 @@
+# Build of dsc_engine
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all syn floorplan place ci-flow check-floorplan check-layout-selftest clean-flow FORCE
+
+include tools/tools.mk
+
+TOP = dsc_engine
+BUILD = build
+SYN_DIR = $(BUILD)/syn
+FLOW_DIR = $(BUILD)/flow
+STAMP_DIR = $(BUILD)/stamps
+SDC = constraints/dsc_engine_func.sdc
+SYN_NETLIST = $(SYN_DIR)/$(TOP).syn.v
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+         || ls rtl/*.sv)
+LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+       $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+all: place
+
+# Hash stamps: a stamp changes only when the content of its inputs or the settings do, so a stage
+# is redone after a real change, not after a new date. $(1) stage name, $(2) inputs.
+STAMP_SETTINGS = threads=$(THREADS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) dont_use=$(SYNTH_DONT_USE)
+define hash_stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(2); echo '$(STAMP_SETTINGS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# Synthesis
+$(eval $(call hash_stamp,syn,tools/synth.tcl tools/tools.mk $(RTL) $(SDC)))
+$(SYN_NETLIST): $(STAMP_DIR)/syn.sha
+	@mkdir -p $(SYN_DIR)
+	@echo "syn: synthesizing $(TOP) from $(words $(RTL)) files"
+	@start=$$SECONDS; SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYN_DIR) SYNTH_RTL='$(RTL)' SYNTH_SDC=$(SDC) \
+	  $(SYNTH_RUN) > $(SYN_DIR)/synth.log 2>&1 || { tail -n 30 $(SYN_DIR)/synth.log; exit 1; }; \
+	  grep -E 'FLOW-04[0-9]|synth:' $(SYN_DIR)/synth.log; echo "syn: done in $$((SECONDS - start)) s"
+
+syn: $(SYN_NETLIST)
+	python3 scripts/vt_mix.py $(SYN_NETLIST)
+
+# Layout stages, one session and one database each. A stage of a later flow (flow/backend.mk)
+# can use the same call: $(1) database name, $(2) script, $(3) inputs besides the script, and
+# the stage's end checks in tools/tools.mk.
+PNR_ENV = FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYN_NETLIST) FLOW_SDC=$(SDC)
+define layout_stage
+$(eval $(call hash_stamp,$(1),$(2) flow/setup.tcl tools/tools.mk tools/pnr_stage.tcl $(3)))
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "$(1): running $(2)"
+	@start=$$$$SECONDS; $(PNR_ENV) $$(call pnr_run,$(FLOW_DIR)/logs/$(1).json,$(2),$$(PNR_CHECKS_$(1))) \
+	  > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+	  grep -E '^[a-z_]+: ' $(FLOW_DIR)/logs/$(1).log | grep -v '^stage: wrote'; \
+	  echo "$(1): done in $$$$((SECONDS - start)) s"
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYN_NETLIST) $(SDC)))
+$(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_1_floorplan.odb $(SDC)))
+$(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_2_scan_swap.odb))
+$(eval $(call layout_stage,3_1_global_place,flow/place.tcl,$(FLOW_DIR)/2_3_pdn.odb $(SDC)))
+$(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_global_place.odb $(SDC)))
+$(eval $(call layout_stage,3_place,flow/place_repair.tcl,$(FLOW_DIR)/3_2_scan_stitch.odb $(SDC)))
+
+floorplan: $(FLOW_DIR)/2_3_pdn.odb
+	python3 scripts/utilization.py $(FLOW_DIR)/2_2_scan_swap.def --target 54 $(addprefix --lef ,$(LEFS))
+
+place: $(FLOW_DIR)/3_place.odb
+	python3 scripts/vt_mix.py $(FLOW_DIR)/3_place.def
+
+# CI runs through global placement and scan stitching. The stages stop on an untimed endpoint or
+# port, a constraint that matches nothing, a macro off the core or the grid, and a supply pin
+# off the grid.
+ci-flow: syn $(FLOW_DIR)/3_2_scan_stitch.odb
+	python3 scripts/utilization.py $(FLOW_DIR)/2_2_scan_swap.def --target 54 $(addprefix --lef ,$(LEFS))
+	python3 scripts/vt_mix.py $(FLOW_DIR)/3_2_scan_stitch.def
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/floorplan_check.py $(FLOW_DIR)/3_place.def --swap-def $(FLOW_DIR)/2_2_scan_swap.def \
+	  $(addprefix --lef ,$(LEFS))
+
+# Each layout check fails on a bad input made from this layout
+check-layout-selftest: $(FLOW_DIR)/3_place.odb
+	python3 scripts/layout_checks_selftest.py --flow-dir $(FLOW_DIR) --work $(BUILD)/checks/layout
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(STAMP_DIR)
+
+-include flow/backend.mk

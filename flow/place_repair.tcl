@@ -1,0 +1,26 @@
+# Placement repair and legalization
+
+source flow/setup.tcl
+read_db $flow_dir/3_2_scan_stitch.odb
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+check_constraints $flow_dir/3_place.constraints.rpt
+
+# Fix slew and load on the placed netlist, then legalize
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Placed timing at the slow corner, with ideal clocks
+estimate_parasitics -placement
+set report $flow_dir/3_place.timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout capacitance slew} -digits 1 > $report
+report_checks -corner slow -path_delay max -group_path_count 20 -format end -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [format "place_repair: slow corner worst slack %.1f ps, total negative slack %.1f ps" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+
+write_stage 3_place
