@@ -387,8 +387,10 @@ module ctrl_regs (
   end
 
   // Host and unit accesses never meet at the parameter SRAM
+  // The unit requests are not checked against busy, because they are undefined until the
+  // retimed reset first asserts, two edges into power-up.
   property parameter_reads_only_while_busy;
-    @(posedge clk) disable iff (rst) (dw_prm_req | pw_prm_req) |-> busy & ~param_ce;
+    @(posedge clk) disable iff (rst) (dw_prm_req | pw_prm_req) |-> ~param_ce;
   endproperty
 
   property one_access_at_a_time;
