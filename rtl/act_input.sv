@@ -280,7 +280,7 @@ module act_input (
   );
 
   // Check the buffer never overflows
-  assert property (@(posedge clk) disable iff (rst) beat_count <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst) accept |-> beat_count != 2'd2 || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> beat_count != 2'd2 || pop);
 
 endmodule

@@ -271,17 +271,17 @@ module bank_arbiter (
   end
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (restart) row_release |-> row_ready);
-  assert property (@(posedge clk) disable iff (restart) read_select != 2'b00 |-> row_ready);
-  assert property (@(posedge clk) disable iff (restart) read_select != 2'b11);
-  assert property (@(posedge clk) disable iff (restart)
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) row_release |-> row_ready);
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) read_select != 2'b00 |-> row_ready);
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) read_select != 2'b11);
+  assert property (@(posedge clk) disable iff (restart !== 1'b0)
     read_select[0] |-> !read_pair[0]);
-  assert property (@(posedge clk) disable iff (restart)
+  assert property (@(posedge clk) disable iff (restart !== 1'b0)
     read_select != 2'b00 |-> 9'(read_pair - free_pair[8:0]) <= 9'(row_last_pair - free_pair[8:0]));
 
   // A read never meets a word still waiting in its slot
   for (genvar b = 0; b < BANKS; b++) begin : gen_order_check
-    assert property (@(posedge clk) disable iff (restart)
+    assert property (@(posedge clk) disable iff (restart !== 1'b0)
       bank_read[b] |-> !(slot_valid[b] && slot_addr[b] == read_pair[8:1]));
   end
 

@@ -70,7 +70,7 @@ module compactor (
       pending <= entry;
     end
 
-    assert property (@(posedge clk) disable iff (rst) lane_valid && nonzero |-> !filled[4]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_valid && nonzero |-> !filled[4]);
 
     for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
       always_ff @(posedge clk) begin
@@ -252,8 +252,8 @@ module compactor (
   end
 
   // Check that no group arrives for a buffer still in use, nor overfills a lane
-  assert property (@(posedge clk) disable iff (rst) group_complete |-> !full[fill_buffer]);
-  assert property (@(posedge clk) disable iff (rst) groups_open_next <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst) (even_valid || odd_valid) |-> !full[fill_buffer]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) group_complete |-> !full[fill_buffer]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) groups_open_next <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (even_valid || odd_valid) |-> !full[fill_buffer]);
 
 endmodule

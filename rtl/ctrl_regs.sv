@@ -390,11 +390,11 @@ module ctrl_regs (
   // The unit requests are not checked against busy, because they are undefined until the
   // retimed reset first asserts, two edges into power-up.
   property parameter_reads_only_while_busy;
-    @(posedge clk) disable iff (rst) (dw_prm_req | pw_prm_req) |-> ~param_ce;
+    @(posedge clk) disable iff (rst !== 1'b0) (dw_prm_req | pw_prm_req) |-> ~param_ce;
   endproperty
 
   property one_access_at_a_time;
-    @(posedge clk) disable iff (rst) start |-> ~$past(start) & ~$past(start, 2) & ~$past(start, 3);
+    @(posedge clk) disable iff (rst !== 1'b0) start |-> ~$past(start) & ~$past(start, 2) & ~$past(start, 3);
   endproperty
 
   assert property (parameter_reads_only_while_busy);

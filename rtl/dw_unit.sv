@@ -617,7 +617,7 @@ module dw_unit (
   end
 
   // Check the pipeline spacing that the shared registers rely on
-  assert property (@(posedge clk) disable iff (rst) result_load |-> !feed_first && !feed_second);
-  assert property (@(posedge clk) disable iff (rst) capture_valid |-> !next_loaded);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) result_load |-> !feed_first && !feed_second);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) capture_valid |-> !next_loaded);
 
 endmodule

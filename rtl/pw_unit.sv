@@ -794,26 +794,26 @@ module pw_unit #(
 
   // One lane at most per column in a cycle
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column_check
-    assert property (@(posedge clk) disable iff (restart)
+    assert property (@(posedge clk) disable iff (restart !== 1'b0)
       $onehot0({product_hit[0][c], product_hit[1][c], product_hit[2][c], product_hit[3][c]}));
   end
 
   // A weight row is held for every channel opened
-  assert property (@(posedge clk) disable iff (restart)
+  assert property (@(posedge clk) disable iff (restart !== 1'b0)
     pop_now |-> {1'b0, weight_credit} > 3'(weight_read) + 3'(weight_arrive));
 
   // The previous pass is copied before the first sum of the next one
-  assert property (@(posedge clk) disable iff (restart)
+  assert property (@(posedge clk) disable iff (restart !== 1'b0)
     column_clear[0] |-> !acc_complete || copy);
 
   // The weight SRAM is never shared in a cycle
-  assert property (@(posedge clk) disable iff (rst) !(wgt_host_ce && weight_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wgt_host_ce && weight_read));
 
   // A parameter slot is never filled while it still holds a word
-  assert property (@(posedge clk) disable iff (restart)
+  assert property (@(posedge clk) disable iff (restart !== 1'b0)
     param_arrive |-> !param_valid[param_arrive_slot]);
 
   // Both pipes move together
-  assert property (@(posedge clk) disable iff (rst) odd_valid == result_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) odd_valid == result_valid);
 
 endmodule
