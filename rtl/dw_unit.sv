@@ -423,6 +423,7 @@ module dw_unit (
   requant #(.ACC_WIDTH(20), .TAG_WIDTH(5)) u_requant_even (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .advance   (1'b1),
     .in_valid  (feed_first || feed_second),
     .in_acc    (feed_second ? result[2] : result[0]),
@@ -438,6 +439,7 @@ module dw_unit (
   requant #(.ACC_WIDTH(20), .TAG_WIDTH(1)) u_requant_odd (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .advance   (1'b1),
     .in_valid  (feed_first || feed_second),
     .in_acc    (feed_second ? result[3] : result[1]),

@@ -756,10 +756,12 @@ module pw_unit #(
 
   requant #(
     .ACC_WIDTH (ACC_WIDTH),
-    .TAG_WIDTH (1)
+    .TAG_WIDTH (1),
+    .GATED     (1'b1)
   ) u_requant_even (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .advance   (result_advance),
     .in_valid  (drain_valid),
     .in_acc    (drain_acc_even),
@@ -774,10 +776,12 @@ module pw_unit #(
 
   requant #(
     .ACC_WIDTH (ACC_WIDTH),
-    .TAG_WIDTH (1)
+    .TAG_WIDTH (1),
+    .GATED     (1'b1)
   ) u_requant_odd (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .advance   (result_advance),
     .in_valid  (drain_valid),
     .in_acc    (drain_acc_odd),

@@ -2,10 +2,12 @@
 
 module requant #(
   parameter int ACC_WIDTH = 22,
-  parameter int TAG_WIDTH = 8
+  parameter int TAG_WIDTH = 8,
+  parameter bit GATED = 1'b0
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic                        advance,
   input  logic                        in_valid,
   input  logic signed [ACC_WIDTH-1:0] in_acc,
@@ -23,6 +25,27 @@ module requant #(
   localparam int HIGH_WIDTH = ACC_WIDTH + 8;
   localparam int SUM_WIDTH = 40;
 
+  // Clock the stage registers through a gate when the pipe stalls often
+  // A free-running pipe (advance tied high) keeps the plain clock, since a gate whose enable is
+  // held high would leave its registers untimed in the layout tool.
+  logic stage_clk;
+  logic load;
+
+  generate
+    if (GATED) begin : g_gated
+      clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+      assign load = 1'b1;
+    end else begin : g_free
+      assign stage_clk = clk;
+      assign load = advance;
+    end
+  endgenerate
+
   // Stage 1: two partial products of acc x scale
   logic signed [LOW_WIDTH-1:0]  product_low_next;
   logic signed [HIGH_WIDTH-1:0] product_high_next;
@@ -37,8 +60,8 @@ module requant #(
   assign product_low_next = in_acc * $signed({1'b0, in_scale[7:0]});
   assign product_high_next = in_acc * $signed(in_scale[15:8]);
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
+  always_ff @(posedge stage_clk) begin
+    if (load) begin
       product_low <= product_low_next;
       product_high <= product_high_next;
       bias_1 <= in_bias;
@@ -57,8 +80,8 @@ module requant #(
 
   assign sum_next = (SUM_WIDTH'(product_high) <<< 8) + SUM_WIDTH'(product_low) - SUM_WIDTH'(bias_1);
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
+  always_ff @(posedge stage_clk) begin
+    if (load) begin
       sum_2 <= sum_next;
       round_2 <= round_1;
       amount_2 <= round_1 ? amount_1 : 6'd0;
@@ -78,8 +101,8 @@ module requant #(
 
   assign shifted = sum_2 >>> amount_2;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
+  always_ff @(posedge stage_clk) begin
+    if (load) begin
       negative_3 <= shifted[SUM_WIDTH-1];
       large_3 <= |shifted[SUM_WIDTH-2:10];
       low_3 <= shifted[9:0];
@@ -106,8 +129,8 @@ module requant #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
+  always_ff @(posedge stage_clk) begin
+    if (load) begin
       out_value <= value_next;
       out_tag <= tag_3;
     end
