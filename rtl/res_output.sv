@@ -87,7 +87,15 @@ module res_output (
 
   always_ff @(posedge out_clock) begin
     res_tdata <= skid_valid ? skid_data : beat_data;
-    res_tlast <= skid_valid ? skid_last : beat_last;
+  end
+
+  // Reset tlast so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_tlast <= 1'b0;
+    end else if (out_load) begin
+      res_tlast <= skid_valid ? skid_last : beat_last;
+    end
   end
 
   clock_gate u_skid_gate (
