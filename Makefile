@@ -90,3 +90,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 -include flow/backend.mk
+-include flow/checks.mk
