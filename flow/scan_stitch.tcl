@@ -258,7 +258,7 @@ proc buffer_level {items size master prefix} {
     set index 0
     foreach members [partition $items $size] {
         set buffer [odb::dbInst_create $::block $master ${prefix}_$index]
-        set net [odb::dbNet_create $::block ${prefix}_$index]
+        set net [odb::dbNet_create $::block ${prefix}_${index}_net]
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0
