@@ -223,8 +223,18 @@ module dsc_engine_tb;
   bit  reset_bypassed = 1'b0;
   bit  checks_on = 1'b0;
 
-  always @(negedge npu_rst_n) reset_fell_mark = 1'b1;
-  always @(posedge npu_rst_n) reset_rose_mark = 1'b1;
+  longint reset_fell_ps = 0;
+  longint reset_rose_ps = 0;
+
+  always @(negedge npu_rst_n) begin
+    reset_fell_mark = 1'b1;
+    reset_fell_ps = now_ps();
+  end
+
+  always @(posedge npu_rst_n) begin
+    reset_rose_mark = 1'b1;
+    reset_rose_ps = now_ps();
+  end
 
   initial begin : reset_watch
     forever begin
@@ -518,6 +528,7 @@ module dsc_engine_tb;
   bit          x_abort   [0:XFER_MAX-1];
   int          x_waits   [0:XFER_MAX-1];
   realtime     x_t_done  [0:XFER_MAX-1];
+  longint      x_addr_ps [0:XFER_MAX-1];
   longint      ahb_completed = 0;
 
   // hresetn pulse inside a batch: cycles after the address phase of transfer hrst_xfer
@@ -699,6 +710,7 @@ module dsc_engine_tb;
         // hready high at this edge moves the address phase into the data phase
         if (presented && hready) begin
           data = next;
+          x_addr_ps[next] = now_ps();
           if (hrst_xfer == next) anchor = cycle;
           other_left = xq[next].other;
           if (!xq[next].sel) x_waits[next] = 0;
@@ -1575,9 +1587,37 @@ module dsc_engine_tb;
     run_case("stride2", 1'b0, 400.0);
   endtask
 
+  // The specification estimates a drain-bound pass at about 66 cycles (a drain of 64 and the turnover),
+  // which is about 530 cycles for a 64-output row. The check allows 10% over that estimate.
+  function automatic longint drain_row_limit(input int cout);
+    return longint'(cout / 8) * 66 * 11 / 10;
+  endfunction
+
   // Drain-bound layers back to back
   task automatic test_small();
-    run_case("small8", 1'b0, 300.0);
+    int k;
+    longint step;
+    longint slowest;
+    longint limit;
+
+    // Row pace at C_in = 8 with both streams free
+    read_case("small8");
+    k = queue_case(-1, -1);
+    load_case(1'b0, 0);
+    write_layer(c_layer[0]);
+    start_layer(k);
+    finish_layer(k, 300.0);
+    limit = drain_row_limit(c_cout);
+    slowest = 0;
+    for (int r = 2; r < lay_rows[k]; r++) begin
+      step = row_end[k][r] - row_end[k][r-1];
+      note($sformatf("case %s row %0d: last beat %0d cycles after the previous row", lay_name[k], r, step));
+      if (step > slowest) slowest = step;
+    end
+    if (lay_rows[k] < 3) fail("bench: the drain-bound case has too few rows to measure");
+    if (slowest > limit)
+      fail($sformatf("case %s: drain-bound row interval %0d cycles exceeds %0d", lay_name[k], slowest, limit));
+
     run_case("small16", 1'b0, 300.0);
   endtask
 
@@ -2029,6 +2069,135 @@ module dsc_engine_tb;
     expect_param_word(word, sh_param[word], {what, ": parameter word after the reset"});
   endtask
 
+  // Accesses queued one behind the other while the reset is taken: the STATUS offset in every region
+  task automatic reset_behind_handshake();
+    logic [15:0] weight_alias;
+    logic [15:0] param_alias;
+    logic [31:0] expected;
+    string kind;
+    bit must_fail;
+    int late_status_writes;
+    int late_aliases;
+    int iter;
+
+    // Lane 2 of an even weight word and lane 0 of parameter word 4n + 1 share STATUS's low address bits
+    init_weight_word(200, {rand32(), rand32() | 32'h1, rand32(), rand32()});
+    init_param_word(101, {rand32(), rand32() | 32'h1});
+    weight_alias = weight_addr(200, 2);
+    param_alias = param_addr(101, 0);
+    write_layer(LAYER_RESET);
+    late_status_writes = 0;
+    late_aliases = 0;
+    for (iter = 0; iter < 24; iter++) begin
+      @(posedge hclk);
+      #(AHB_DRIVE);
+      pulse_delay = 0.37 + 1.93 * iter;
+      pulse_width = 20.0;
+      ->pulse_event;
+      xclear();
+      void'(xrd(A_LAYER));
+      void'(xwr(A_STATUS, 32'h4));
+      void'(xrd(weight_alias));
+      void'(xwr(A_STATUS, 32'h4));
+      void'(xrd(param_alias));
+      void'(xwr(A_STATUS, 32'h0));
+      void'(xrd(weight_alias));
+      void'(xrd(A_STATUS));
+      ahb_batch();
+
+      // Only a STATUS read started after npu_rst_n fell may get OKAY during the reset. Such an access
+      // raises its request at least one hclk cycle later, so the npu side can see the request only after
+      // its own reset has asserted at the third edge.
+      for (int j = 0; j < xn; j++) begin
+        kind = xq[j].write ? "write to" : "read of";
+        must_fail = x_addr_ps[j] > reset_fell_ps && x_addr_ps[j] < reset_rose_ps && !(xq[j].addr == A_STATUS && !xq[j].write);
+        if (must_fail && xq[j].addr == A_STATUS) late_status_writes++;
+        if (must_fail && xq[j].addr != A_STATUS) late_aliases++;
+        if (must_fail && !x_err[j])
+          fail($sformatf("reset %0d: %s %h started %0d ps after npu_rst_n fell got OKAY (%h), expected ERROR", iter, kind,
+                         xq[j].addr, x_addr_ps[j] - reset_fell_ps, x_rdata[j]));
+        if (x_err[j] || xq[j].write) continue;
+
+        // A read that gets OKAY around the reset returns the true value, and STATUS reads 0 in reset
+        if (xq[j].addr == A_STATUS) begin
+          if (x_rdata[j] !== 32'h0 && x_rdata[j] !== 32'h2)
+            fail($sformatf("reset %0d: STATUS read around npu_rst_n returned %h", iter, x_rdata[j]));
+          continue;
+        end
+        expected = LAYER_RESET;
+        if (xq[j].addr == weight_alias) expected = sh_weight[200][95:64];
+        if (xq[j].addr == param_alias) expected = sh_param[101][31:0];
+        if (x_rdata[j] !== expected)
+          fail($sformatf("reset %0d: read of %h around npu_rst_n got OKAY with %h, expected %h", iter, xq[j].addr,
+                         x_rdata[j], expected));
+      end
+      after_engine_reset("accesses queued over a reset");
+    end
+    note($sformatf("%0d resets over queued accesses: %0d STATUS writes and %0d reads at STATUS's offset started in reset, all refused",
+                   iter, late_status_writes, late_aliases));
+    if (late_status_writes == 0 || late_aliases == 0) fail("bench: no access at STATUS's offset started during a reset");
+  endtask
+
+  // An access a few bus cycles after npu_rst_n rises: ERROR while the reset is still seen, performed after
+  task automatic access_after_release();
+    longint settled_ps;
+    longint after_ps;
+    logic [31:0] layer_value;
+    logic [31:0] value;
+    bit err;
+    longint first_okay_ps;
+    longint last_error_ps;
+    int okay_count;
+    int error_count;
+    int iter;
+
+    // The internal reset ends within 4 npu_clk cycles, and the bus side sees that within 3 more hclk cycles
+    settled_ps = 4 * npu_period_ps + 3 * HCLK_PS;
+    okay_count = 0;
+    error_count = 0;
+    first_okay_ps = 1000000;
+    last_error_ps = 0;
+    for (iter = 0; iter < 14; iter++) begin
+      layer_value = 32'h0000_0032 | ((2 + iter) << 16);
+      @(posedge hclk);
+      #(AHB_DRIVE);
+      pulse_delay = 0.211 + 0.137 * iter;
+      pulse_width = 6.0 + 0.3 * iter;
+      ->pulse_event;
+      wait (npu_rst_n === 1'b0);
+      wait (npu_rst_n === 1'b1);
+      repeat (iter / 2) @(posedge hclk);
+      xclear();
+      if (iter % 2) void'(xrd(weight_addr(7, 1)));
+      else void'(xwr(A_LAYER, layer_value));
+      ahb_batch();
+      err = x_err[0];
+      after_ps = x_addr_ps[0] - reset_rose_ps;
+      if (err) error_count++;
+      else okay_count++;
+      if (err && after_ps > last_error_ps) last_error_ps = after_ps;
+      if (!err && after_ps < first_okay_ps) first_okay_ps = after_ps;
+      if (err && after_ps > settled_ps)
+        fail($sformatf("access to %h %0d ps after npu_rst_n rose got ERROR, expected OKAY", xq[0].addr, after_ps));
+      if (iter % 2) begin
+        if (!err && x_rdata[0] !== sh_weight[7][63:32])
+          fail($sformatf("read %0d ps after npu_rst_n rose returned %h, expected %h", after_ps, x_rdata[0],
+                         sh_weight[7][63:32]));
+        wait_engine_ready("access after the reset ended");
+      end else begin
+        wait_engine_ready("access after the reset ended");
+        read_value(A_LAYER, value, "LAYER after the reset ended");
+        if (!err && value !== (layer_value & LAYER_MASK))
+          fail($sformatf("LAYER write %0d ps after npu_rst_n rose got OKAY but LAYER is %h", after_ps, value));
+        if (err && value !== LAYER_RESET)
+          fail($sformatf("LAYER write %0d ps after npu_rst_n rose got ERROR but LAYER is %h", after_ps, value));
+      end
+    end
+    note($sformatf("accesses 0 to 6 bus cycles after a reset: %0d OKAY (from %0d ps), %0d ERROR (up to %0d ps), OKAY required from %0d ps",
+                   okay_count, first_okay_ps, error_count, last_error_ps, settled_ps));
+    if (okay_count == 0 || error_count == 0) fail("bench: accesses after the reset did not span its end");
+  endtask
+
   task automatic test_npu_reset();
     bit first_err;
     logic [31:0] value;
@@ -2121,6 +2290,9 @@ module dsc_engine_tb;
       finish_layer(k, 150.0);
     end
     note("access and beat in the first cycle after the reset checked");
+    access_after_release();
+    reset_behind_handshake();
+    run_mini("after the resets over queued accesses");
 
     // Scan mode keeps the engine out of reset
     write_layer(32'h0002_0011);
@@ -2181,6 +2353,38 @@ module dsc_engine_tb;
       if (phase >= target && phase < target + 30) break;
     end
     #(AHB_DRIVE);
+  endtask
+
+  // Both resets: hresetn held over the cycles in which the bus side sees the npu side leave its reset
+  task automatic both_resets();
+    logic [31:0] layer_value;
+    int iter;
+    for (iter = 0; iter < 20; iter++) begin
+      // The last access carried into the resets is a LAYER write, which the npu reset must undo
+      layer_value = 32'h0000_0044 | ((3 + iter % 12) << 16);
+      write_ok(A_LAYER, layer_value, "LAYER before both resets");
+      @(posedge hclk);
+      #(AHB_DRIVE);
+      pulse_delay = 0.29 + 0.113 * iter;
+      pulse_width = 8.0;
+      ->pulse_event;
+      wait (npu_rst_n === 1'b0);
+      wait (npu_rst_n === 1'b1);
+      repeat (1 + iter % 5) @(posedge hclk);
+      #(AHB_DRIVE);
+      hresetn = 1'b0;
+      repeat (1 + iter % 2) begin
+        @(posedge hclk);
+        #(AHB_DRIVE);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("hreadyout/hresp are %b/%b during hresetn instead of 1/0", hreadyout, hresp));
+      end
+      hresetn = 1'b1;
+      wait_engine_ready("after both resets");
+      check_reset_values($sformatf("both resets, hresetn from the bus clock edge %0d after npu_rst_n rose", 2 + iter % 5));
+    end
+    note($sformatf("%0d npu resets with hresetn over their end: registers at their reset values, no access performed twice",
+                   iter));
   endtask
 
   task automatic test_hclk_reset();
@@ -2303,6 +2507,7 @@ module dsc_engine_tb;
         fail($sformatf("parameter write got OKAY but word %0d kept its old value", word));
     end
     note("hresetn while idle: writes performed once or not at all, later reads get their own answers");
+    both_resets();
   endtask
 
   // ---------------------------------------------------------------------------
