@@ -89,5 +89,7 @@ check-layout-selftest: $(FLOW_DIR)/3_place.odb
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
+include tools/equivalence.mk
+
 -include flow/backend.mk
 -include flow/checks.mk
