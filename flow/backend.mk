@@ -13,7 +13,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 recover: $(FLOW_DIR)/5_3_recover.odb
 eco: $(FLOW_DIR)/5_4_eco.odb
-finish: $(FLOW_DIR)/6_final.gds
+finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.clock_slew.rpt
 picture: $(FLOW_DIR)/6_final.png
 
 # Clock tree, routing, leakage recovery, timing ECO, and fill with the final checks
@@ -35,18 +35,29 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.sha
 	  || { cat $(FLOW_DIR)/6_final.gds.log; rm -f $@; exit 1; }
 	@tail -1 $(FLOW_DIR)/6_final.gds.log
 
+# Clock-pin slew of the final layout at the typical corner, in a session of its own
+$(eval $(call hash_stamp,6_final_clock_slew,flow/clock_slew.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(SDC)))
+$(FLOW_DIR)/6_final.clock_slew.rpt: $(STAMP_DIR)/6_final_clock_slew.sha
+	FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(SDC) $(PNR_RUN) flow/clock_slew.tcl > $(FLOW_DIR)/6_final.clock_slew.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/6_final.clock_slew.log; rm -f $@; exit 1; }
+	@grep '^clock_slew: ' $(FLOW_DIR)/6_final.clock_slew.log
+
 # Picture of the final layout, drawn from the DEF
 $(eval $(call hash_stamp,6_final_png,flow/picture.tcl $(FLOW_DIR)/6_final.def))
 $(FLOW_DIR)/6_final.png: $(STAMP_DIR)/6_final_png.sha
 	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/6_final.png.log 2>&1 || { cat $(FLOW_DIR)/6_final.png.log; exit 1; }
 
-# Insertion delay and skew of npu_clk at the slow corner, macros included, at each stage built
+# Insertion delay and skew of npu_clk at the slow corner, macros included, at each stage built,
+# and the final clock-pin slew at the typical corner
 clocks:
 	@status=0; for stage in 4_cts 5_1_global_route 5_route 6_final; do \
 	  if [ -f $(FLOW_DIR)/$$stage.odb ]; then \
 	    echo "== $$stage"; python3 scripts/clock_report.py $(FLOW_DIR)/$$stage.clock.rpt || status=1; \
 	  fi; \
-	done; exit $$status
+	done; \
+	if [ -f $(FLOW_DIR)/6_final.clock_slew.rpt ]; then \
+	  echo "== 6_final, typical corner"; head -2 $(FLOW_DIR)/6_final.clock_slew.rpt; \
+	fi; exit $$status
 
 # Hand-off views
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/dsc_engine,.gds .lef _slow.lib _fast.lib .v .spef .sdc)

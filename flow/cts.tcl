@@ -51,6 +51,26 @@ proc split_sinks {sinks levels {axis 0}} {
          [split_sinks [lrange $sorted $half end] [expr {$levels - 1}] $next]
 }
 
+# Split sinks at the median of the wider side of their bounding box until each group holds at
+# most size sinks and spans at most span um in width and height together
+proc cluster_sinks {sinks size span} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [centre_um [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $size && $width + $height <= $span)} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $sinks { list [lindex [centre_um [$iterm getInst]] $axis] $iterm }]
+  set sorted [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [cluster_sinks [lrange $sorted 0 $half-1] $size $span] [cluster_sinks [lrange $sorted $half end] $size $span]
+}
+
 # Add one clock buffer driving a new net
 proc add_clock_buffer {name master_name x y input_net} {
   global block dbu
@@ -92,7 +112,11 @@ puts "cts: took [llength $macro_pins] macro clock pins off the tree"
 # with the same enable and test enable, once for each cluster of at most a leaf's worth of its
 # sinks, and the copy stands at the cluster's centroid and drives it as the leaf of the tree.
 # The gates are sized up to ICGx5 to drive a leaf's load with a leaf buffer's edge.
+# A cluster also spans at most 30 um: the registers of one bank can lie across the whole unit,
+# and leaves cut by count alone ran up to 90 um, with clock-pin edges of 57 ps at the typical
+# corner.
 set gate_sinks 16
+set gate_span 30.0
 set gate_master ICGx5_ASAP7_75t_L
 set copies 0
 set split_gates 0
@@ -104,9 +128,9 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend loads $iterm }
   }
   if {[[$inst getMaster] getName] ne $gate_master} { $inst swapMaster [[ord::get_db] findMaster $gate_master] }
-  if {[llength $loads] <= $gate_sinks} continue
-  set levels [expr {int(ceil(log(double([llength $loads]) / $gate_sinks) / log(2)))}]
-  set clusters [split_sinks $loads $levels]
+  if {![llength $loads]} continue
+  set clusters [cluster_sinks $loads $gate_sinks $gate_span]
+  if {[llength $clusters] == 1} continue
   lassign [centroid [lindex $clusters 0]] x y
   set master [$inst getMaster]
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
@@ -131,7 +155,7 @@ foreach inst [$block getInsts] {
   incr split_gates
 }
 detailed_placement
-puts "cts: split $split_gates clock gates of more than $gate_sinks sinks into $copies more copies"
+puts "cts: split $split_gates clock gates of more than $gate_sinks sinks or $gate_span um into $copies more copies"
 
 # Group the npu_clk sinks into regions of equal count
 set region_levels 2

@@ -12,14 +12,17 @@ set block [ord::get_db_block]
 extract_both_corners $flow_dir/5_4_eco.before.spef
 
 # Find what is left to mend
+# Hold keeps 5 ps in hand, for the gap between this extraction and sign-off's, so a routed
+# hold slack under that is mended too.
+set hold_margin 5
 report_stage_timing 5_4_eco.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/5_4_eco.before.electrical.rpt
 lassign [worst_slacks] setup hold
 set electrical [file size $flow_dir/5_4_eco.before.electrical.rpt]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
   puts "eco: nothing to mend, the design passes on as it is"
   write_stage 5_4_eco
-  exit
+  return
 }
 puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, electrical report %d bytes" $setup $hold $electrical]
 
@@ -34,8 +37,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-# Hold keeps 5 ps in hand, for the gap between this extraction and sign-off's.
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -147,10 +147,15 @@ foreach inst $row_srams {
 
 # Banks: back to back in two columns on the south edge, pins out to the compactor and the
 # pointwise unit. Banks 0 and 1 are read together, as are 2 and 3, so each pair spans both columns.
+# The columns stand apart by at least the M4 spacing of wide metal (0.072 um), since the router
+# counts each macro's M1 to M4 obstruction as wide metal, and the second column's origin is
+# rounded up to the site grid. Closer, the M4 supply bars of one bank break that spacing to the
+# other's obstruction all along the column.
+set bank_gap 0.072
 lassign $banks bank0 bank1 bank2 bank3
 set low_y [snap $core_y0 $track_pitch up]
 set high_y [snap [expr {$core_y0 + $sram_height + 2 * $halo}] $track_pitch up]
-set back_x [snap [expr {$bank_x + $bank_width}] $site_width up]
+set back_x [snap [expr {$bank_x + $bank_width + $bank_gap}] $site_width up]
 place_sram $bank2 $bank_x $low_y R0
 place_sram $bank3 $back_x $low_y MY
 place_sram $bank0 $bank_x $high_y R0

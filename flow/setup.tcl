@@ -47,19 +47,59 @@ source $platform/setRC.tcl
 # twin, and scan flops, clock gates and latches come only from the netlist and the scan scripts.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Stop on any endpoint or port that the constraints leave untimed. Timing is updated first, so
-# that the libraries' own warnings stay out of the report.
+# Ports that the RTL leaves unread on purpose. An AHB-Lite slave tells a transfer from idle by
+# htrans[1] alone, and the port list is fixed by the plan, so htrans[0] starts no path. Once the
+# port budgets count from a register's clock pin after the tree, the timer lists it as an
+# unconstrained endpoint, and the check below accepts it there and nowhere else.
+set unread_ports {htrans[0]}
+
+# Stop on any endpoint or port that the constraints leave untimed, but the unread ports above.
+# Timing is updated first, so that the libraries' own warnings stay out of the report. Returns
+# the unread ports that the timer listed.
 proc check_constraints {report} {
     report_worst_slack -max
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks > $report
     set channel [open $report]
     set text [string trim [read $channel]]
     close $channel
-    if {$text ne ""} {
-        puts $text
+
+    # Split the report into its warnings, each with the objects listed below it
+    set left {}
+    set accepted {}
+    set header ""
+    set items {}
+    foreach line [concat [split $text "\n"] [list "Warning: end"]] {
+        # Skip blank lines and the timer's own message lines, which repeat a warning's count
+        if {[string trim $line] eq "" || [regexp {^\s*\[(INFO|WARNING) [A-Z]+-\d+\]} $line]} continue
+        if {![string match "Warning:*" $line]} {
+            lappend items [string trim $line]
+            continue
+        }
+        if {$header ne "" || [llength $items]} {
+            if {[string match "*unconstrained endpoint*" $header]} {
+                set kept {}
+                foreach item $items {
+                    if {$item in $::unread_ports} { lappend accepted $item } else { lappend kept $item }
+                }
+                set items $kept
+            }
+            if {[llength $items] || ![string match "*unconstrained endpoint*" $header]} {
+                lappend left $header {*}[lmap item $items { string cat "  " $item }]
+            }
+        }
+        set header $line
+        set items {}
+    }
+    if {[llength $left]} {
+        puts [join $left "\n"]
         error "constraints leave parts of the design untimed, see $report"
     }
-    puts "constraints: every endpoint and port is timed"
+    if {[llength $accepted]} {
+        puts "constraints: every endpoint and port is timed but [join $accepted {, }], which the RTL leaves unread"
+    } else {
+        puts "constraints: every endpoint and port is timed"
+    }
+    return $accepted
 }
 
 # Write the stage's database and DEF

@@ -212,6 +212,8 @@ def main():
         aspect = flow_setting(script, "aspect")
         halo = flow_setting(script, "halo")
         pin_halo = flow_setting(script, "pin_halo")
+        bank_gap = flow_setting(script, "bank_gap")
+        site_width = flow_setting(script, "site_width")
         masters = read_lef(args.lef or default_lefs())
         design = read_def(args.def_file)
         swapped = read_def(args.swap_def)
@@ -279,6 +281,19 @@ def main():
     banks = macro_box(r"u_bank_arbiter\.")
     report.check(bool(banks and rows and weight) and min(box[0] for box in banks) > max(box[2] for box in rows)
                  and max(box[2] for box in banks) < weight[0][0], "banks stand between the row SRAMs and the weight SRAM")
+
+    # Bank columns back to back, apart by the floorplan's gap rounded up to the site grid
+    for west_bank, east_bank in (("u_bank2", "u_bank3"), ("u_bank0", "u_bank1")):
+        west = macro_box(rf"u_bank_arbiter\.{west_bank}\.")
+        east = macro_box(rf"u_bank_arbiter\.{east_bank}\.")
+        if not (west and east):
+            report.check(False, f"{west_bank} and {east_bank} are placed")
+            continue
+        gap = east[0][0] - west[0][2]
+        on_grid = all(abs(x / site_width - round(x / site_width)) < 1e-3 for x in (west[0][0], east[0][0]))
+        report.check(bank_gap - 1e-6 <= gap < bank_gap + site_width and on_grid,
+                     f"{west_bank} and {east_bank} stand back to back {gap:.3f} um apart"
+                     f" (at least {bank_gap:g} um, origins on the {site_width:g} um site grid)")
 
     # Pins by edge
     die = design.die

@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+BANK_WIDTH = 8.36
 
 
 def run(arguments):
@@ -45,7 +46,8 @@ def slvt_netlist(path):
 
 
 def broken_layout(source, target):
-    """The placed DEF with a row SRAM turned round, an activation pin on the east edge and a chain cut."""
+    """The placed DEF with a row SRAM turned round, an activation pin on the east edge, a chain cut and
+    bank 1 pulled to 0.01 um from bank 0."""
     with open(source) as handle:
         text = handle.read()
     text, turned = re.subn(r"(- u_act_input\.u_row_sram0\.u_macro fakeram_256x64 \+ \w+ \( -?\d+ -?\d+ \) )FN",
@@ -54,8 +56,15 @@ def broken_layout(source, target):
     text, moved = re.subn(r"(- act_tdata\[0\] \+ NET.*?\+ PLACED \( )(-?\d+)( -?\d+ \) )",
                           lambda match: match.group(1) + die.group(3) + match.group(3), text, count=1, flags=re.S)
     text, cut = re.subn(r"\( (\S+) SI \)", "", text, count=1)
-    if not (turned and moved and cut):
-        raise SystemExit(f"selftest: could not break the layout ({turned} {moved} {cut})")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    bank0 = re.search(r"- u_bank_arbiter\.u_bank0\.u_macro fakeram7_256x32 \+ \w+ \( (-?\d+) ", text)
+    pulled = 0
+    if bank0:
+        pulled_x = int(bank0.group(1)) + round((BANK_WIDTH + 0.01) * units)
+        text, pulled = re.subn(r"(- u_bank_arbiter\.u_bank1\.u_macro fakeram7_256x32 \+ \w+ \( )-?\d+",
+                               lambda match: match.group(1) + str(pulled_x), text, count=1)
+    if not (turned and moved and cut and pulled):
+        raise SystemExit(f"selftest: could not break the layout ({turned} {moved} {cut} {pulled})")
     with open(target, "w") as handle:
         handle.write(text)
 
@@ -93,6 +102,8 @@ def main():
                     [floorplan_check, broken, "--swap-def", swapped], "pin act_tdata[0] on the east edge"),
         expect_miss("floorplan_check on a cut chain", [floorplan_check, broken, "--swap-def", swapped],
                     "without reaching scan_out"),
+        expect_miss("floorplan_check on bank columns 0.01 um apart", [floorplan_check, broken, "--swap-def", swapped],
+                    "MISS u_bank0 and u_bank1 stand back to back 0.010 um apart"),
     ]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
