@@ -7,140 +7,142 @@ to be shown with a concrete case, worked by hand through the plan, on area and
 pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Findings R1
 to R10 come from the first review, and cases S1 to S4 from a second review of
-the plan. Every fix below is part of the specification.
+the plan. Rows B1 to B4 record behaviour that the built design settled
+differently from the plan. Every fix below is part of the specification.
 
-The last column names the testbench run (``+test=NAME``) or the flow step that
-covers each row. The run names follow the testbench and may be corrected there.
-No run has been made yet, and the results will be recorded in runs/.
+The last column names the testbench run (``+test=NAME`` with its seed), the
+project's own script or the layout run that covers each row. Their results are
+given in Vetchling-DSC specification, sections Verification plan and Targets,
+and the run records are in runs/.
 
-===  ==============================  ========  ================================  =====================
-ID   Failing case                    Severity  Fix, or reason for none           Covered by
-===  ==============================  ========  ================================  =====================
-R1   The pass snapshot is            serious   The snapshot copy waits until     ``small``, ``zero``,
-     overwritten before it is                  every value has entered a pipe,   ``backpressure``
-     drained. At C_in = 8, dense, P            and the array holds meanwhile.
-     = 8, a pass lasts 34 cycles,              Result back-pressure reaches the
-     but two pipes need 64 cycles              pass turnover through the same
-     for 128 values. The same                  interlock. The drain-bound row
-     happens with an all-zero row              time (about 530 cycles at C_in =
-     at C_in = 64 and P = 12 (66               8) is stated.
-     against 96), and with
-     ``res_tready`` low for 300
-     cycles.
-R2   A stale ``ack`` after           serious   ``hresetn`` leaves a handshake    ``hresetn``
-     ``hresetn`` answers a new                 in flight to finish unless the
-     access. Read A raises ``req``             npu side is in reset too. Its
-     at 0 ns, and ``ack`` rises at             result is discarded, and a new
-     2.54 ns, just after the hclk              access waits until it has ended.
-     edge at which ``hresetn`` is
-     sampled low. Read B raises
-     ``req`` at 5.0 ns, takes A's
-     ``ack`` and completes OKAY
-     with A's data.
-R3   A short ``npu_rst_n`` pulse     serious   A request that is already high    ``npu_reset`` (short
-     hangs the bus. An internal                when the npu reset ends is        and long pulses
-     reset of 2 to 3 ns falls                  answered with ERROR and not       during a pending
-     between hclk edges, the hclk              performed.                        write, word checked
-     side never sees it and keeps                                                unchanged)
-     ``req`` high, and the npu
-     side, which has not seen
-     ``req`` low since its reset,
+===  ======================================  ========  ======================================  ==============================
+ID   Failing case                            Severity  Fix, or reason for none                 Covered by
+===  ======================================  ========  ======================================  ==============================
+R1   The pass snapshot is overwritten        serious   The snapshot copy waits until every     ``+test=small`` (small8 rows
+     before it is drained. At C_in = 8,                value has entered a pipe, and the       within 580 cycles),
+     dense, P = 8, a pass lasts 34 cycles,             array holds meanwhile. Result           ``+test=sparse`` (zero case),
+     but two pipes need 64 cycles for 128              back-pressure reaches the pass          ``+test=backpressure +seed=5``
+     values. The same happens with an                  turnover through the same interlock.    (holds of 310 to 450 cycles)
+     all-zero row at C_in = 64 and P = 12              The drain-bound row time is stated
+     (66 against 96), and with                         (about 530 cycles at C_in = 8, 544
+     ``res_tready`` low for 300 cycles.                measured).
+R2   A stale ``ack`` after ``hresetn``       serious   ``hresetn`` alone never clears a        ``+test=hclk_reset +seed=8``
+     answers a new access. Read A raises               handshake in flight. Its answer is      (128 pulses, the next access
+     ``req`` at 0 ns, and ``ack`` rises at             discarded, and the slave holds the new  in the first cycle after gets
+     2.54 ns, just after the hclk edge at              access's address phase with             its own answer)
+     which ``hresetn`` is sampled low. Read            ``hreadyout`` low until that handshake
+     B raises ``req`` at 5.0 ns, takes A's             has ended.
+     ``ack`` and completes OKAY with A's
+     data.
+R3   A short ``npu_rst_n`` pulse hangs the   serious   The npu side answers every request it   ``+test=npu_reset +seed=7`` (1
+     bus. An internal reset of 2 to 3 ns               sees, in reset too, and refuses a       ns and 37 ns resets, pending
+     falls between hclk edges, the hclk                request that is still high and          commits and reads),
+     side never sees it and keeps ``req``              unanswered when its reset ends (ERROR,  ``+test=reset_ack +seed=9``
+     high, and the npu side, which has not             not performed). The slave waits for
+     seen ``req`` low since its reset,                 that answer (see B1).
      never answers.
-R4   The bank selects cannot be      moderate  Every channel is padded to a      ``sparse``, placed
-     registered a cycle ahead. With            multiple of 4 entries, so the     timing of the arbiter
-     a 6-entry channel in words 40             read pointer always advances two  paths
-     to 42, the next pair depends              words from an even word. No path
-     on bit 12 of bank 2's read                runs from one SRAM to another in
-     data, a path of about 800 ps              one cycle.
-     at LVT and 950 ps at RVT from
-     one SRAM to the others.
-R5   The cell area is low by 15 to   moderate  The outline is sized from the     utilization script on
-     30%. The flops alone take                 trial netlist after the scan      the floorplan,
-     3,600 um2 of the 7,000 um2                swap (estimate 184 x 142 um).     floorplan check in CI
-     estimated, and a 174 x 134 um             The skid buffer moves east of
-     core starts at 58 to 63%, and             the row SRAMs, the activation
-     the row SRAM column fills the             nets cross the macros on M6, and
-     core height.                              the pins are re-centred.
-R6   40% RVT may be the ceiling      moderate  The Vt share is derived per unit  Vt-mix script at
-     rather than a margin. The                 at trial synthesis, other logic   synthesis and
-     accumulate loop (about 830 ps             is mapped to RVT from synthesis   placement
-     placed at LVT) with its read              on, and the clock cells stay out
-     trees and adders is 25,000 to             of the swap. Carry-save
-     30,000 cells that can never be            accumulators follow if the
-     RVT.                                      ceiling is under 45%.
-R7   P above 8 halves the pointwise  moderate  The penalty is stated. P stays 8  ``workload`` at the
-     rate on very sparse rows. At P            unless the trial synthesis calls  chosen P
-     = 12, pass rows 1 and 2 span              for more, and both row-time
-     two weight words, so a 4-entry            limits hold at 10 and 12.
-     channel needs two weight
+R4   The bank selects cannot be registered   moderate  Every channel is padded to a multiple   ``+test=sparse`` (every
+     a cycle ahead. With a 6-entry channel             of 4 entries, so the read pointer       residue mod 4), first placed
+     in words 40 to 42, the next pair                  always advances two words from an even  run (WNS +26.0 ps)
+     depends on bit 12 of bank 2's read                word. No path runs from one SRAM to
+     data, a path of about 800 ps at LVT               another in one cycle.
+     and 950 ps at RVT from one SRAM to the
+     others.
+R5   The cell area is low by 15 to 30%. The  moderate  The outline is sized from the netlist   scripts/utilization.py (53.7%
+     flops alone take 3,600 um2 of the                 with every flop counted as its scan     in the first placed run),
+     7,000 um2 estimated, and a 174 x 134              flop, at 54% (core 187.488 x 144.180    scripts/floorplan_check.py
+     um core starts at 58 to 63%, and the              um). The row SRAMs stand 2 um inside
+     row SRAM column fills the core height.            the west edge with the input buffer
+                                                       east of them, and the activation nets
+                                                       cross the macros above M4.
+R6   40% RVT may be the ceiling rather than  moderate  The Vt share is derived per unit at     scripts/vt_mix.py (80.2% RVT
+     a margin. The accumulate loop (about              trial synthesis, other logic is mapped  in the first trial synthesis,
+     830 ps placed at LVT) with its read               to RVT from synthesis on, and the       74.4% in the first placed run)
+     trees and adders is 25,000 to 30,000              clock cells stay out of the swap.
+     cells that can never be RVT.                      Carry-save accumulators follow if the
+                                                       ceiling is under 45%, which it is not.
+R7   P above 8 halves the pointwise rate on  moderate  P is fixed at 8 (see B3), and both      ``+test=workload`` (2,049 and
+     very sparse rows. At P = 12, pass rows            row-time limits hold there.             1,025 cycles)
+     1 and 2 span two weight words, so a
+     4-entry channel needs two weight
      reads.
-R8   At stride 2, output pixel x     minor     A kernel row takes 2 cycles at    ``stride2``
-     needs input pixels 2x+1 and               stride 2, and a group still
-     2x+2 of one row from a                    takes 48.
-     single-port SRAM in one cycle.
-R9   One requantization pipe cannot  minor     Each unit has two ``requant``     ``workload``
-     serve both units, since 1,024             instances.                        row-cycle figures
-     depthwise and 1,024 pointwise
-     results a row need 2,048
-     cycles against 1,100.
-R10  Clock insertion and skew are    moderate  No limit is changed. The          clock script at every
-     not sign-off limits, and a 450            sign-off command counts           layout, cell count in
-     ps tree would pass. The cell              registers only, not the macros'   runs/
-     ceiling of 100,000 is twice               clock pins, so the project's
-     the estimate.                             clock script measures insertion
-                                               and skew with the nine macros,
-                                               and a miss stands in
-                                               signoff/pending. The cell
-                                               ceiling stays at twice the
-                                               estimate, because synthesis
-                                               settings alone move the count by
-                                               half, and the size is steered by
-                                               P.
-S1   Asserting ``npu_rst_n`` just    serious   Two plain npu_clk flops follow    ``npu_reset`` with
-     before an npu_clk edge dropped            the synchronizer. The second      ``npu_rst_n`` falling
-     ``act_tready`` and                        drives the synchronous reset,     between edges,
-     ``res_tvalid`` through the                and the stream handshake flops    checking that both
-     asynchronous synchronizer                 are reset from it. Assertion is   signals change only
-     output inside the neighbours'             thus timed from a clock edge      at an edge
-     setup window. One flop of the             too.
-     tile buffer could advance its
-     pointer while another kept its
-     count, and the engine's
-     synchronous-reset flops could
-     take the reset in different
-     cycles.
-S2   After a short npu reset, the    serious   Whenever ``req`` is lowered       ``npu_reset`` with
-     next access took the ERROR                without an ``ack``, the next      resets ending near an
-     ``ack`` of the dropped                    request waits at least 4 hclk     hclk edge, then a
-     request. A write raises                   cycles and then until the         write in the first
-     ``req`` at 0 ns, the npu side             synchronized ``ack`` is low.      cycle after, checking
-     is in reset from 1.0 ns to                                                  response and word
-     7.30 ns, and the hclk side
-     answers ERROR and drops
-     ``req`` at 7.5 ns. The npu
-     side still sees ``req`` and
-     raises an ERROR ``ack`` from
-     8.24 ns to 10.13 ns. The next
-     write raises ``req`` at 12.5
-     ns and takes that ``ack`` at
-     15 ns, so the master gets
-     ERROR while the write is
-     performed.
-S3   The input row count of a layer  serious   A layer takes stride x R + 2      ``stride2`` followed
-     was not defined. Stride 2 with            input rows, the last is           by a second layer
-     8 output rows needs 17 input              discarded at stride 2, and no
-     rows, but a tile buffer sends             beat is accepted while idle or
-     18. The extra row became row 0            after the layer's last input
-     of the next layer, and every              beat.
-     result of that layer was
-     silently wrong.
-S4   A write to LAYER or a start     moderate  Both get ERROR and change         ``ahb`` (writes
-     while a layer runs had no                 nothing. Busy lasts until the     during a layer,
-     defined outcome. A sequencer              last result beat is accepted.     results checked)
-     reading LAYER directly would
-     change stride and channel
-     count partway through a layer.
-===  ==============================  ========  ================================  =====================
+R8   At stride 2, output pixel x needs       minor     A kernel row takes two reads at stride  ``+test=stride2``,
+     input pixels 2x+1 and 2x+2 of one row             2, so a group makes 49 reads against    ``+test=backpressure +seed=5``
+     from a single-port SRAM in one cycle.             50 at stride 1.                         (stride2 with gaps)
+R9   One requantization pipe cannot serve    minor     Each unit has two ``requant``           ``+test=workload`` (2,049 and
+     both units, since 1,024 depthwise and             instances.                              1,025 cycles)
+     1,024 pointwise results a row need
+     2,048 cycles against 1,100.
+R10  Clock insertion and skew are not        moderate  No limit is changed. The sign-off       scripts/clock_report.py (about
+     sign-off limits, and a 450 ps tree                command counts registers only, not the  301 ps and 36 ps in the first
+     would pass. The cell ceiling of                   macros' clock pins, so the project's    routed run), first trial
+     100,000 is twice the estimate.                    clock script measures insertion and     synthesis (51,047 cells)
+                                                       skew with the nine macros, and a miss
+                                                       stands in signoff/pending. The cell
+                                                       ceiling stays at twice the estimate,
+                                                       because synthesis settings alone move
+                                                       the count by half.
+S1   Asserting ``npu_rst_n`` just before an  serious   Two plain npu_clk flops follow the      ``+test=npu_reset +seed=7``
+     npu_clk edge dropped ``act_tready``               synchronizer. The second drives the     (streams low from the third
+     and ``res_tvalid`` through the                    synchronous reset from the second edge  edge after ``npu_rst_n``
+     asynchronous synchronizer output                  after ``npu_rst_n`` falls, and the      falls)
+     inside the neighbours' setup window.              stream handshake flops take it at the
+     One flop of the tile buffer could                 next edge.
+     advance its pointer while another kept
+     its count, and the engine's
+     synchronous-reset flops could take the
+     reset in different cycles.
+S2   After a short npu reset, the next       serious   The slave never lowers ``req`` without  ``+test=reset_ack +seed=9``
+     access took the ERROR ``ack`` of the              its answer, ``ack`` has no reset, and   (96 variants, in which the
+     dropped request. A write raises                   after every fall of ``req`` the next    pending write gets ERROR and
+     ``req`` at 0 ns, the npu side is in               request waits at least 4 hclk cycles    is not performed and the next
+     reset from 1.0 ns to 7.30 ns, and the             and until the synchronized ``ack`` is   write gets OKAY and is
+     hclk side answers ERROR and drops                 low.                                    performed)
+     ``req`` at 7.5 ns. The npu side still
+     sees ``req`` and raises an ERROR
+     ``ack`` from 8.24 ns to 10.13 ns. The
+     next write raises ``req`` at 12.5 ns
+     and takes that ``ack`` at 15 ns, so
+     the master gets ERROR while the write
+     is performed.
+S3   The input row count of a layer was not  serious   A layer takes stride x R + 2 input      ``+test=backpressure +seed=5``
+     defined. Stride 2 with 8 output rows              rows, the last is discarded at stride   (stride2, then workload),
+     needs 17 input rows, but a tile buffer            2, and no beat is accepted while idle   ``+test=random +seed=10`` and
+     sends 18. The extra row became row 0              or after the layer's last input beat.   ``+seed=11`` (random order),
+     of the next layer, and every result of                                                    ``+test=ahb +seed=6`` (no beat
+     that layer was silently wrong.                                                            taken while idle)
+S4   A write to LAYER or a start while a     moderate  Both get ERROR and change nothing.      ``+test=ahb +seed=6`` (every
+     layer runs had no defined outcome. A              Busy lasts until the last result beat   ERROR case while busy, results
+     sequencer reading LAYER directly would            is accepted.                            checked)
+     change stride and channel count
+     partway through a layer.
+B1   Under the plan the slave ended a        moderate  The npu side answers every request, in  ``+test=npu_reset +seed=7``
+     waiting access with ERROR when it saw             reset too, the slave waits for that     (pending commits and reads, 24
+     the npu reset. A weight commit is                 answer, and ``ack`` has no reset. OKAY  resets against queued
+     written at the npu_clk edge before the            thus means performed and ERROR not      accesses), ``+test=reset_ack
+     reset takes effect. If its ``ack`` and            performed. The cost is that npu_clk     +seed=9``
+     the reset state reach the slave in the            must run during an npu reset, or an
+     same hclk cycle, the master gets ERROR            access in flight never ends.
+     for a write that was performed.
+B2   The plan answered a STATUS read         minor     While the slave sees the npu side in    ``+test=npu_reset +seed=7``
+     locally only while the slave saw the              reset it answers a STATUS read itself,  (STATUS during a reset),
+     reset. Under B1, a STATUS read raised             OKAY with 0 and no wait state. A        ``+test=reset_ack +seed=9``
+     just before the slave saw it would                STATUS read that reaches the npu side   (STATUS after a short reset)
+     reach the npu side in reset and get               in reset gets OKAY with 0 from it.
+     ERROR, so a driver polling npu_ready
+     could stop on a bus error.
+B3   The plan left P open from 8 to 12. At   moderate  The RTL is built and verified for P =   ``+test=workload`` (2,049 and
+     P = 12 a 64-output layer takes 6                  8 only, and ``pw_unit`` stops the       1,025 cycles at P = 8),
+     passes, the last of 4 outputs, and                elaboration for any other value. The    ``pw_unit`` elaboration check
+     outputs 8 to 15 are split between                 model keeps 6 to 12. P = 8 gave 51,047
+     passes 0 and 1, so one result beat                cells, close to the planned 50,000.
+     would mix two passes. None of it is
+     exercised at P = 8.
+B4   ``res_tlast`` had no reset and was      minor     ``res_tlast`` has a synchronous reset.  scripts/xcheck_reset.py (every
+     unknown after reset until the first                                                       control output known after
+     result beat, which the four-state                                                         reset)
+     reset check found.
+===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the
 memory layouts, the cycle budget at P = 8, the row SRAM rotation at both

@@ -185,28 +185,38 @@ Bits  Field          Access      Reset       Meaning
 ====  =============  ==========  ==========  =========================================
 0     busy           R           0           a layer runs, from the start until its
                                              last result beat is accepted
-1     npu_ready      R           1           reads 1 when read through the handshake
-                                             and 0 while the npu side is in reset as
-                                             seen by the hclk side
+1     npu_ready      R           1           1 when the read is performed by the npu
+                                             side, 0 when the read is answered during
+                                             an npu reset
 2     tlast_error    R/W1C       0           an ``act_tlast`` mismatch was seen
                                              (sticky, write 1 to clear)
 31:3                 R           0           read 0
 ====  =============  ==========  ==========  =========================================
 
-Busy rises in the cycle of the start and falls after the cycle in which the
-result beat with ``res_tlast`` of the last row is accepted. A start does not
-clear tlast_error. A mismatch in the same npu_clk cycle as a clearing write
-leaves the bit set. Writing 0 to a bit, and writing bits 0, 1 and 31:3, has no
-effect. STATUS reads 0x0000_0002 when the engine is idle with no error.
+Busy rises at the end of the npu_clk cycle in which a start is performed and
+falls at the end of the cycle in which the result beat with ``res_tlast`` of
+the last row is accepted. A start does not clear tlast_error. Writing 0 to a
+bit, and writing bits 0, 1 and 31:3, has no effect. STATUS reads 0x0000_0002
+when the engine is idle with no error, and 0x0000_0000 when the read is
+answered during an npu reset (see `Accesses and resets`_).
 
 ROWS_DONE and BUSY_CYCLES
 -------------------------
 
-ROWS_DONE counts the result rows whose last beat has been accepted since the
-last start. BUSY_CYCLES counts every npu_clk cycle in which busy is set, from
-the cycle of the start to the cycle in which the last result beat is accepted,
-and wraps at 2^32. Both are cleared at a start and reset to 0. A read returns
-the value in the npu_clk cycle in which the access is performed.
+===========  =====  ======  =====  ==============================================
+Register     Bits   Access  Reset  Meaning
+===========  =====  ======  =====  ==============================================
+ROWS_DONE    4:0    R       0      result rows whose beat with ``res_tlast`` has
+                                   been accepted since the last start
+ROWS_DONE    31:5   R       0      read 0
+BUSY_CYCLES  31:0   R       0      npu_clk cycles with busy set since the last
+                                   start, wrapping at 2^32
+===========  =====  ======  =====  ==============================================
+
+Both counters are cleared at the end of the cycle in which a start is
+performed, so after a layer BUSY_CYCLES equals the number of npu_clk cycles in
+which busy was set, and ROWS_DONE equals R. An npu reset clears both. A read
+returns the value in the npu_clk cycle in which the access is performed.
 
 AHB-Lite transfers
 ==================
@@ -218,62 +228,61 @@ transfers with ``hsize`` = 3'b010 and ``haddr[1:0]`` = 0 are supported.
 Every response ends with ``hreadyout`` high. An OKAY response has ``hresp``
 low, and ``hrdata`` is valid in that cycle of a read only. An ERROR response
 takes two cycles, the first with ``hreadyout`` low and ``hresp`` high, the
-second with both high. A transfer that gets ERROR changes nothing.
+second with both high. An OKAY response means that the access was performed,
+and an ERROR response means that it was not and that it changed nothing. This
+holds across both resets.
 
 Handshake and wait states
 -------------------------
 
-Every access except a STATUS read during an npu reset crosses to npu_clk
+Every access that the AHB slave does not answer itself crosses to npu_clk
 through a four-phase handshake (``req`` from hclk to npu_clk, ``ack`` back),
-and ``hreadyout`` stays low until its answer is back. The number of wait
-states is not fixed, because it depends on the phase of the two clocks, and a
-master must not rely on it. The figures below are derived from the synchronizer
-depths and have not been measured.
+and ``hreadyout`` stays low until the answer is back. The number of wait states
+depends on the phase of the two clocks, so a master must not rely on it. A wait
+state is a cycle with ``hreadyout`` low before the OKAY cycle or before the
+first cycle of an ERROR response. These figures were measured in simulation at
+hclk 2.5 ns and npu_clk 943 ps.
 
-======================  ================================================================
-Step                    Cycles
-======================  ================================================================
-request raised          1 to 2 hclk
-access on the npu side  4 to 6 npu_clk (about 2 hclk)
-answer back             3 to 4 hclk
-total, handshake idle   about 6 to 8 hclk
-return to zero          about 4 hclk more for an access that follows at once
-======================  ================================================================
+=================================================  ===========================
+Access                                             Wait states (hclk cycles)
+=================================================  ===========================
+register read                                      5 to 6
+register, LAYER or staging write                   6
+weight SRAM commit (WEIGHT lane 3)                 6
+weight SRAM read                                   6 to 7
+parameter SRAM read                                7
+refused by the AHB slave (see `Errors`_)           0, then the two-cycle ERROR
+STATUS read while the slave sees an npu reset      0
+=================================================  ===========================
 
-The request registers are loaded and ``req`` is raised. ``req`` passes the npu
-side's synchronizer, the access is performed (an SRAM read has its data one
-cycle later) and ``ack`` is raised. ``ack`` passes the hclk side's
-synchronizer, and the response is captured and driven. Before the next request,
-``req`` and then ``ack`` must return low.
-
-An access whose ``req`` was lowered without an ``ack`` (after an npu reset, or
-after ``hresetn`` with the npu side in reset) makes the next request wait at
-least 4 hclk cycles and then until the synchronized ``ack`` is low.
+Back to back, a register read takes about 7 hclk cycles and a weight commit
+about 8. The parameter SRAM commit (PARAM lane 1) was not measured on its own.
 
 Errors
 ------
 
-Each of these transfers gets ERROR and changes nothing. The number of wait
-states before an ERROR response is not fixed.
+Each of these transfers gets ERROR and changes nothing. The AHB slave refuses
+its cases itself, with the ERROR response starting in the first cycle of the
+data phase. The npu side refuses its cases through the handshake.
 
-=========  =============================================================================
-When       Transfer
-=========  =============================================================================
-always     ``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0
-always     any access to an unmapped address
-always     write to ROWS_DONE or BUSY_CYCLES
-always     write to LAYER with rows 0, above 16, or above 8 at stride 2
-busy set   write or read of WEIGHT or PARAM, any lane
-busy set   write to LAYER
-busy set   write to CTRL with bit 0 = 1
-npu reset  every access except a STATUS read, while the hclk side sees the npu side in
-           reset
-=========  =============================================================================
+==========  ==========================================================================
+Decided by  Transfer
+==========  ==========================================================================
+AHB slave   ``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0
+AHB slave   any access to an unmapped address
+AHB slave   write to ROWS_DONE or BUSY_CYCLES
+AHB slave   any access except a STATUS read while the slave sees the npu side in reset
+npu side    write to LAYER with rows 0, above 16, or above 8 at stride 2
+npu side    write or read of WEIGHT or PARAM, any lane, while busy
+npu side    write to LAYER while busy
+npu side    write to CTRL with bit 0 = 1 while busy
+npu side    any access, except a STATUS read, whose request reaches the npu side
+            during its reset or is still unanswered when its reset ends
+==========  ==========================================================================
 
-Busy is taken in the npu_clk cycle in which the access is performed. A write
-to CTRL with bit 0 = 0 while busy gets OKAY and has no effect. An access that
-is in flight when a reset asserts may also get ERROR, and what it leaves behind
-is given under `Where requests meet`_.
+The npu side samples busy once while it handles an access. Which npu_clk cycle
+of the access that is, is not specified. A write to CTRL with bit 0 = 0 while
+busy gets OKAY and has no effect.
 
 Memory layouts
 ==============
@@ -337,98 +346,105 @@ each layer start.
 Resets
 ======
 
-=================  =================================  =================================
-Port               npu reset alone (``npu_rst_n``)    hclk reset alone (``hresetn``)
-=================  =================================  =================================
-Activation stream  ``act_tready`` falls at the third  no effect
-                   or fourth npu_clk edge after
-                   ``npu_rst_n`` falls and stays low
-                   until a new start. Beats accepted
-                   before are dropped.
-Result stream      ``res_tvalid`` falls at the same   no effect, a layer in progress
-                   edge and stays low. The current    completes
-                   row is cut short without
-                   ``res_tlast``.
-AHB-Lite           ERROR for every access except a    ``hreadyout`` high and ``hresp``
-                   STATUS read, which gets OKAY with  low from the first hclk edge with
-                   0, while the hclk side sees the    ``hresetn`` low
-                   reset
-Registers          LAYER, STATUS, ROWS_DONE and       no effect
-                   BUSY_CYCLES to their reset
-                   values, busy cleared
-SRAMs              contents kept, except a word       no effect
-                   being written in the cycle in
-                   which the reset takes effect
-=================  =================================  =================================
+=================  =============================================  ==================================
+Affected           npu reset alone (``npu_rst_n``)                hclk reset alone (``hresetn``)
+=================  =============================================  ==================================
+Activation stream  ``act_tready`` falls at the third or fourth    no effect
+                   npu_clk edge after ``npu_rst_n`` falls,
+                   depending on how close to an edge it falls,
+                   and stays low until a new start. Beats
+                   accepted before are dropped.
+Result stream      ``res_tvalid`` and ``res_tlast`` fall at the   no effect, a layer in progress
+                   same edge and stay low. The current row is     completes
+                   cut short without ``res_tlast``.
+AHB-Lite           see `Accesses and resets`_                     ``hreadyout`` high and ``hresp``
+                                                                  low from the first hclk edge with
+                                                                  ``hresetn`` low
+Registers          LAYER, STATUS, ROWS_DONE and BUSY_CYCLES to    no effect
+                   their reset values, busy cleared
+SRAMs and staging  contents kept                                  no effect
+=================  =============================================  ==================================
 
-The internal npu reset releases within four npu_clk cycles after ``npu_rst_n``
-rises, and the hclk side sees the release 2 to 3 hclk cycles later. An access
-in the first cycle after the hclk side sees the release is performed normally,
-after the hold-off above if a request was dropped. STATUS then reads npu_ready
-= 1. After ``hresetn`` rises, the slave takes a transfer in the first cycle. An
-access to the npu side waits with ``hreadyout`` low until a handshake left in
-flight has ended, and is then performed normally.
+The internal npu reset is a flop that rises at the second npu_clk edge after
+``npu_rst_n`` falls and falls at the fourth edge after it rises. The AHB slave
+sees it through a two-flop synchronizer, 2 to 3 hclk cycles later. npu_clk
+must run while ``npu_rst_n`` is low, because an access in flight ends only
+with the npu side's answer.
 
 Where requests meet
 ===================
 
-+-----------------------------------+-------------------------------------------------------+
-| Requests                          | Outcome                                               |
-+===================================+=======================================================+
-| AHB read of CTRL, LAYER, STATUS,  | OKAY with the value in the npu_clk cycle of the       |
-| ROWS_DONE or BUSY_CYCLES while    | access                                                |
-| busy                              |                                                       |
-+-----------------------------------+-------------------------------------------------------+
-| AHB write to STATUS while busy    | OKAY, tlast_error cleared if bit 2 is 1               |
-+-----------------------------------+-------------------------------------------------------+
-| AHB access to WEIGHT or PARAM,    | ERROR, nothing changes (staging registers included)   |
-| write to LAYER, or start, while   |                                                       |
-| busy                              |                                                       |
-+-----------------------------------+-------------------------------------------------------+
-| AHB access near the end of a      | decided by busy in the npu_clk cycle in which the     |
-| layer                             | access is performed. A start may thus get ERROR or    |
-|                                   | start the next layer, and the response tells which.   |
-+-----------------------------------+-------------------------------------------------------+
-| AHB access while the npu side is  | ERROR, nothing changes. A STATUS read gets OKAY with  |
-| in reset                          | 0.                                                    |
-+-----------------------------------+-------------------------------------------------------+
-| AHB access in flight when         | OKAY or ERROR. The access is performed at most once.  |
-| ``npu_rst_n`` asserts             | After ERROR, a written SRAM word holds the old value, |
-|                                   | the new value, or an unknown value if it was being    |
-|                                   | written as the reset took effect, so rewrite it.      |
-+-----------------------------------+-------------------------------------------------------+
-| AHB access in flight when         | performed once or not at all, its answer is           |
-| ``hresetn`` asserts               | discarded, and the next access waits until that       |
-|                                   | handshake has ended                                   |
-+-----------------------------------+-------------------------------------------------------+
-| ``npu_rst_n`` and ``hresetn``     | each domain as alone. ``req`` is lowered and the next |
-| together                          | request waits the hold-off.                           |
-+-----------------------------------+-------------------------------------------------------+
-| Two WEIGHT or PARAM write         | the commit takes whatever each staging register last  |
-| sequences interleaved             | received, and the order is the master's               |
-|                                   | responsibility                                        |
-+-----------------------------------+-------------------------------------------------------+
-| Tlast mismatch and a clearing     | tlast_error stays set                                 |
-| STATUS write in one npu_clk cycle |                                                       |
-+-----------------------------------+-------------------------------------------------------+
-| Depthwise and pointwise reads of  | the depthwise unit is granted. The pointwise unit     |
-| the parameter SRAM in one cycle   | keeps its request and address and is granted in the   |
-|                                   | first cycle without a depthwise request. Read data is |
-|                                   | valid in the cycle after the grant.                   |
-+-----------------------------------+-------------------------------------------------------+
-| AHB and a convolution unit on the | never meet, because the AHB side is refused while     |
-| parameter or weight SRAM          | busy and the units read only while busy               |
-+-----------------------------------+-------------------------------------------------------+
-| Pointwise read and compactor      | the read is performed and the write waits in the      |
-| write on one bank in one cycle    | 4-word queue. Writes leave the queue in ring order.   |
-|                                   | They never target a word of a row that is still being |
-|                                   | read.                                                 |
-+-----------------------------------+-------------------------------------------------------+
-| Input write and depthwise read on | the read is performed and the beat waits in the skid  |
-| one row SRAM in one cycle         | buffer, where it may drop ``act_tready``. A write     |
-|                                   | only targets a block that the depthwise unit has      |
-|                                   | finished.                                             |
-+-----------------------------------+-------------------------------------------------------+
-| Input beats offered while idle or | not accepted (``act_tready`` low) until the next      |
-| after the layer's last input beat | start                                                 |
-+-----------------------------------+-------------------------------------------------------+
+Accesses and resets
+-------------------
+
++------------------------------------+----------------------------------------------------------------------+
+| Requests                           | Outcome                                                              |
++====================================+======================================================================+
+| AHB access whose address phase     | a STATUS read gets OKAY with 0, with no wait state once the slave    |
+| starts while ``npu_rst_n`` is low, | sees the reset. Every other access gets ERROR and is not performed,  |
+| or while the slave still sees the  | for a reset of any length.                                           |
+| npu side in reset                  |                                                                      |
++------------------------------------+----------------------------------------------------------------------+
+| AHB access in flight when          | OKAY if the access was performed before the reset took effect, ERROR |
+| ``npu_rst_n`` asserts              | if it was not. An access that has crossed to the npu side ends only  |
+|                                    | on that side's answer, which needs npu_clk. An SRAM word or staging  |
+|                                    | register holds the new value after OKAY and the old one after ERROR. |
+|                                    | LAYER, STATUS and busy hold their reset values in either case.       |
++------------------------------------+----------------------------------------------------------------------+
+| First AHB access after             | performed if its address phase starts 4 npu_clk cycles and 3 hclk    |
+| ``npu_rst_n`` rises                | cycles after the rise or later (11.3 ns at the nominal periods). An  |
+|                                    | earlier access gets ERROR and is not performed while the slave still |
+|                                    | sees the reset. STATUS then reads npu_ready = 1.                     |
++------------------------------------+----------------------------------------------------------------------+
+| AHB access in flight when          | ``hreadyout`` rises at the first edge with ``hresetn`` low. The      |
+| ``hresetn`` asserts                | access is performed once or not at all, and its answer is discarded. |
++------------------------------------+----------------------------------------------------------------------+
+| First AHB access after ``hresetn`` | taken in the first cycle. An access to the npu side waits with       |
+| rises                              | ``hreadyout`` low until a handshake left in flight has ended, and    |
+|                                    | then gets its own answer.                                            |
++------------------------------------+----------------------------------------------------------------------+
+| ``hresetn`` low while the slave    | the request in flight is dropped, and the next request waits at      |
+| sees the npu side in reset         | least 4 hclk cycles and until the old ``ack`` is low. No access is   |
+|                                    | performed twice, and the registers hold their reset values.          |
++------------------------------------+----------------------------------------------------------------------+
+
+Registers, memories and streams
+-------------------------------
+
++------------------------------------+----------------------------------------------------------------------+
+| Requests                           | Outcome                                                              |
++====================================+======================================================================+
+| AHB read of CTRL, LAYER, STATUS,   | OKAY with the value in the npu_clk cycle of the access               |
+| ROWS_DONE or BUSY_CYCLES while     |                                                                      |
+| busy                               |                                                                      |
++------------------------------------+----------------------------------------------------------------------+
+| AHB write to STATUS while busy     | OKAY, tlast_error cleared if bit 2 is 1                              |
++------------------------------------+----------------------------------------------------------------------+
+| AHB access near the end of a layer | decided by busy as the npu side samples it (see `Errors`_). A start  |
+|                                    | may thus get ERROR or start the next layer, and the response tells   |
+|                                    | which.                                                               |
++------------------------------------+----------------------------------------------------------------------+
+| Two WEIGHT or PARAM write          | the commit takes whatever each staging register last received, and   |
+| sequences interleaved              | the order is the master's responsibility                             |
++------------------------------------+----------------------------------------------------------------------+
+| Tlast mismatch and a clearing      | tlast_error stays set                                                |
+| STATUS write in one npu_clk cycle  |                                                                      |
++------------------------------------+----------------------------------------------------------------------+
+| Depthwise and pointwise reads of   | the depthwise unit is granted. The pointwise unit keeps its request  |
+| the parameter SRAM in one cycle    | and address and is granted in the first cycle without a depthwise    |
+|                                    | request. Read data is valid in the cycle after the grant.            |
++------------------------------------+----------------------------------------------------------------------+
+| AHB and a convolution unit on the  | never meet, because the AHB side is refused while busy and the units |
+| parameter or weight SRAM           | read only while busy                                                 |
++------------------------------------+----------------------------------------------------------------------+
+| Pointwise read and compactor write | the read is performed and the write waits in the 4-word queue.       |
+| on one bank in one cycle           | Writes leave the queue in ring order. They never target a word of a  |
+|                                    | row that is still being read.                                        |
++------------------------------------+----------------------------------------------------------------------+
+| Input write and depthwise read on  | the read is performed and the beat waits in the skid buffer, where   |
+| one row SRAM in one cycle          | it may drop ``act_tready``. A write only targets a block that the    |
+|                                    | depthwise unit has finished.                                         |
++------------------------------------+----------------------------------------------------------------------+
+| Input beats offered while idle or  | not accepted (``act_tready`` low) until the next start               |
+| after the layer's last input beat  |                                                                      |
++------------------------------------+----------------------------------------------------------------------+

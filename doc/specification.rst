@@ -81,26 +81,29 @@ Input buffer    ``act_input``       stream skid buffer, row write addressing, th
                                     x 64 row SRAMs
 Depthwise unit  ``dw_unit``         windows, 4 channel lanes of three 8 x 8 products,
                                     20-bit sums, two requantization pipes
-Compactor       ``compactor``       zero drop, four lane queues, channel ordering,
-                                    entry pairing
+Compactor       ``compactor``       zero drop, four lane queues of two buffers each,
+                                    channel ordering, entry pairing
 Bank arbiter    ``bank_arbiter``    four 256 x 32 banks, read priority, write queue
-Pointwise unit  ``pw_unit``         entry fetch, weight SRAM and row fetch, 4 lanes x P
-                                    products, 16 x P accumulator array, pass snapshot,
+Pointwise unit  ``pw_unit``         entry fetch, weight SRAM and row fetch, 4 lanes x 8
+                                    products, 16 x 8 accumulator array, pass snapshot,
                                     two requantization pipes
 Result buffer   ``res_output``      beat packing and stream skid buffer
-Wrappers        ``sram_256x64``,    kit cells and macros, each in one place
-                ``sram_256x32``,
-                ``sram_256x128``,
-                ``clock_gate``,
-                ``sync_2ff``,
-                ``reset_sync``
 Requantization  ``requant``         four-stage requantization pipe, instanced twice in
                                     each convolution unit
 ==============  ==================  ===================================================
 
+The wrappers ``sram_256x64``, ``sram_256x32``, ``sram_256x128``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync`` hold the kit cells and macros,
+each in one place.
+
 P is the sizing parameter ``OUTS_PER_PASS``, the number of pointwise outputs
-per pass. It is planned at 8 and may be set from 8 to 12 once the trial
-synthesis gives the area (see `Cycle budget`_).
+per pass. The RTL is built and verified for P = 8 only, and ``pw_unit`` stops
+the elaboration for any other value. The reference model supports P from 6 to
+12. P below 8 misses the dense row time (see `Cycle budget`_), and P = 8 gave
+51,047 cells in the first trial synthesis, close to the planned 50,000, so no
+area reason calls for a larger P. P above 8 would also need pass rows that
+span two weight words, short last passes and output blocks split over two
+passes, none of which is built.
 
 Input buffer
 ------------
@@ -117,25 +120,29 @@ the SRAM over a write, and the write waits in the skid buffer.
 Depthwise unit
 --------------
 
-One lane group is 4 channels. For each output pixel the lanes spend 3 cycles,
-one kernel row a cycle, and read one new word from one row SRAM each cycle. At
-stride 2 a kernel row needs two new words from the same single-port SRAM, so
-it takes 2 cycles (6 a pixel, 8 pixels). A group therefore takes 48 cycles at
-either stride. Its taps and requantization words (12 parameter reads) are
-prefetched during the previous group. A 64-channel row takes 16 groups x 48 =
-768 cycles plus about 40 cycles of start-up. The two requantization pipes take
-the 4 results of every 3 cycles.
+One lane group is 4 channels, half of a channel block. A group first reads
+column 0 of its three input rows, and at stride 1 also column 1, to fill the
+windows. Each output pixel then takes one read a kernel row at stride 1 and
+two at stride 2, each from one row SRAM. A group thus makes 50 SRAM reads at
+stride 1 (2 + 16 x 3) and 49 at stride 2 (1 + 8 x 6). Its taps and
+requantization words (12 parameter reads) are prefetched during the previous
+group. A dense 64-channel row takes 816 cycles on the depthwise and compactor
+side, which is 16 groups of 51 cycles. The two requantization pipes never
+stall, so they run on the plain clock with ``advance`` tied high. At stride 1
+they take the 4 results of every 3 cycles.
 
 Compactor
 ---------
 
-Each lane has a queue of 32 entries, enough for one finished channel and one in
-progress. Channels are written to the banks in ascending order, each starting
-on an entry index that is a multiple of 4. A channel whose count of nonzero
-pixels is not a multiple of 4 is followed by null entries, and an all-zero
-channel is written as one entry with end-of-channel set and three null
-entries. Every channel thus takes 4, 8, 12 or 16 entries (the entry format is
-in the interface specification). A full lane queue stalls the depthwise unit.
+Each lane has a queue of 32 entries, built as two buffers of 8 entry pairs. One
+group fills a buffer while the previous group drains from the other. The
+depthwise unit starts a group only while fewer than two groups are open, so a
+queue never overflows. Channels are written to the banks in ascending order,
+each starting on an entry index that is a multiple of 4. A channel whose count
+of nonzero pixels is not a multiple of 4 is followed by null entries, and an
+all-zero channel is written as one entry with end-of-channel set and three null
+entries. Every channel thus takes 4, 8, 12 or 16 entries (Vetchling-DSC
+interface, section Compacted entries and the bank ring).
 
 Banks and bank arbiter
 ----------------------
@@ -161,8 +168,8 @@ Pointwise unit
 
 Each cycle the unit takes the 4 entries of one word pair, all of one channel.
 Entries after the end-of-channel entry are null entries and are masked. Stage 1
-reads the banks and the prefetched weight row, stage 2 forms the 4 x P 16-bit
-products and registers the one-hot column selects, and stage 3 adds the P
+reads the banks and the prefetched weight row, stage 2 forms the 4 x 8 16-bit
+products and registers the one-hot column selects, and stage 3 adds the 8
 products of each lane into the accumulator row of its column and writes the row
 back in the same cycle. The 4 lanes of one cycle always hit different columns,
 because they hold entries of one channel.
@@ -172,8 +179,14 @@ and the next pass starts on a cleared array. Two requantization pipes drain the
 snapshot. The copy waits while the snapshot still holds values that have not
 entered a pipe, and the array holds its values meanwhile. Back-pressure on the
 result stream stops the pipes, and through the same interlock it also stops the
-pass turnover. A pass is therefore never shorter than the drain of 16 x P / 2
-cycles.
+pass turnover. A pass is therefore never shorter than the drain of 16 x 8 / 2 =
+64 cycles.
+
+As built, the unit loses no cycle within a pass or at a pass turnover within a
+row, and 1 cycle at each row turnover. From the last word pair of a pass to the
+first ``res_tvalid`` of its results takes 15 cycles. The two requantization
+pipes clock their stage registers through a ``clock_gate`` enabled by
+``advance``, because they stall whenever the result stream does.
 
 Result buffer
 -------------
@@ -181,7 +194,9 @@ Result buffer
 With P = 8 one pass yields exactly one block of 8 output channels for every
 pixel, which is one result beat a pixel in the stream order. The result buffer
 packs the requantized values into beats and drives ``res_tvalid``,
-``res_tdata`` and ``res_tlast`` from the flops of a skid buffer.
+``res_tdata`` and ``res_tlast`` from the flops of a skid buffer. ``res_tvalid``
+and ``res_tlast`` have a synchronous reset. ``res_tlast`` needs it only to be
+known after reset, and the four-state reset check found it unknown without.
 
 Cycle budget
 ============
@@ -194,53 +209,51 @@ layer at stride 1, as channels x cycles a channel x passes. The depthwise unit
 and the compactor work in parallel with the pointwise unit, and their time
 with bank conflicts is an estimate.
 
-================  ==================================  ==================================
-Phase             Dense                               Half zero
-================  ==================================  ==================================
-Pointwise passes  64 x 4 x 8 = 2,048                  64 x 2 x 8 = 1,024
-Pass turnover     8 x 2 = 16                          8 x 2 = 16
-Row time          2,064                               1,040
-Limit             2,100                               1,100
-Margin            36                                  60
-Depthwise side    about 1,024                         about 880
-================  ==================================  ==================================
+=====================  ==============================  ==============================
+Phase                  Dense                           Half zero
+=====================  ==============================  ==============================
+Pointwise passes       64 x 4 x 8 = 2,048              64 x 2 x 8 = 1,024
+Pass turnover          8 x 2 = 16                      8 x 2 = 16
+Row time (derived)     2,064                           1,040
+Limit                  2,100                           1,100
+Margin                 36                              60
+Depthwise side         about 1,024                     about 880
+Measured (workload)    2,049                           1,025
+=====================  ==============================  ==============================
 
 The dense margin is only 36 cycles. The pointwise unit must therefore not lose a
 cycle at a channel boundary, and it may spend at most 2 idle cycles at each
-pass turnover.
+pass turnover. As built it spends none at a pass turnover and 1 at the row
+turnover, so the measured row times are 2,048 + 1 and 1,024 + 1, and the
+margins are 51 and 75 cycles. The depthwise side takes 816 cycles for a dense
+row, below the estimate.
 
 With small C_in the drain sets the pass time. At C_in = 8 and P = 8 a dense pass
 needs 32 cycles of accumulation but 64 cycles of drain. A pass then takes about
-66 cycles and a 64-output row about 530.
+66 cycles and a 64-output row about 530. The small run measured 544 cycles a
+row for this case (small8).
 
 Below P = 8 the dense limit cannot be met, because 64 channels x 4 cycles x the
-number of passes exceeds 2,100 for 10 or more passes. P can therefore only move
-upwards from 8 (P = 10 gives 7 passes, P = 11 or 12 gives 6). Above 8 some pass
-rows span two weight words, so a channel of 4 entries waits a cycle for the
-second weight read, and rows sparser than half lose up to half of their
-pointwise rate. Both limits still hold at P = 10 and P = 12.
+number of passes exceeds 2,100 for 10 or more passes.
 
-The testbench measures the row time as the steady-state interval between the
-last result beats of consecutive rows, over at least four rows after the first
-two, with ``act_tvalid`` always high and ``res_tready`` always high. The
-workload run prints ``FIGURE dense_row_cycles N`` and
-``FIGURE sparse_row_cycles N``, and the sign-off goals
-``bench_dense_row_cycles`` and ``bench_sparse_row_cycles`` hold them to 2,100
-and 1,100. No row time has been measured yet. The measured figures will appear
-in runs/ and in the README.
+The workload run measures the row times (see `Verification plan`_), and the
+sign-off goals ``bench_dense_row_cycles`` and ``bench_sparse_row_cycles`` hold
+them to 2,100 and 1,100.
 
 Control
 =======
 
 You configure a layer by writing LAYER and start it by writing 1 to CTRL bit 0.
-The start is refused while a layer runs. At the start the sequencer raises
-``busy``, pulses ``layer_start`` for one npu_clk cycle (the first cycle of
-busy), and clears ROWS_DONE and BUSY_CYCLES. Every unit clears its own counters
-on ``layer_start`` and reads the configuration from LAYER, which cannot be
-written while busy and is therefore constant for the whole layer. The input
-buffer accepts beats only while busy and only until it has taken the layer's
-stride x R + 2 rows. When the last result beat of the layer is accepted, the
-result buffer pulses ``layer_done`` and busy falls.
+The start is refused while a layer runs. At the start the control unit raises
+``busy``, which it alone holds, pulses ``layer_start`` for one npu_clk cycle
+(the first cycle of busy), and clears BUSY_CYCLES, which counts the npu_clk
+cycles with busy set. Every unit clears its own counters on ``layer_start``,
+the result buffer's ROWS_DONE count of accepted rows included, and reads the
+configuration from LAYER, which cannot be written while busy and is therefore
+constant for the whole layer. The input buffer accepts beats only while busy
+and only until it has taken the layer's stride x R + 2 rows. When the last
+result beat of the layer is accepted, the result buffer pulses ``layer_done``
+and busy falls.
 
 The parameter SRAM is read by both convolution units during a layer and by the
 AHB port only while idle. Its read arbiter grants in the cycle of the request,
@@ -263,37 +276,42 @@ are 1 and both clocks run at 100 MHz.
 Crossings
 ---------
 
-Every AHB access crosses to npu_clk through one four-phase handshake. The hclk
-side holds the address, write data and direction in registers without reset
-and raises ``req``. The npu side synchronizes ``req`` in a ``sync_2ff``,
-performs the access, holds the read data and error status in registers without
-reset and raises ``ack``, which the hclk side synchronizes in its own
-``sync_2ff``. The hclk side then takes the response and lowers ``req``, and the
-npu side lowers ``ack`` when it sees ``req`` low. A new request is raised only
-while the synchronized ``ack`` is low.
+Every AHB access that the AHB slave does not answer itself crosses to npu_clk
+through one four-phase handshake. The hclk side holds the address, write data
+and direction in registers without reset and raises ``req``. The npu side
+synchronizes ``req`` in a ``sync_2ff``, performs the access, holds the read
+data and error status in registers without reset and raises ``ack``, which the
+hclk side synchronizes in its own ``sync_2ff``. The hclk side then takes the
+response and lowers ``req``, and the npu side lowers ``ack`` when it sees
+``req`` low. After every fall of ``req`` the next request waits at least 4 hclk
+cycles and until the synchronized ``ack`` is low. In normal operation ``ack``
+takes longer than that to fall, so the hold-off costs no cycle.
 
-Three rules keep the handshake sound across resets.
+These rules keep the handshake sound across resets, so that OKAY always means
+that the access was performed and ERROR that it was not.
 
-* The npu side performs a request only if it has seen ``req`` low since its own
-  reset ended. A request that was already high when that reset ended is
-  answered with ERROR and is not performed. A request left high across an npu
-  reset, however short, is thus never performed and never left unanswered.
+* The npu side answers every request it sees, in reset too. A request seen
+  while the npu side is in reset, or not yet seen low since that reset ended,
+  is answered at once with ERROR (a STATUS read with OKAY and 0) and is not
+  performed. ``ack`` has no reset, so an answer given just before an npu reset
+  stays valid through it.
 * The npu reset state (the ``npu_rst`` flop) reaches the hclk side through its
-  own ``sync_2ff``. The hclk side ends a waiting access with ERROR when it sees
-  the npu side in reset, and lowers ``req``. Whenever ``req`` is lowered
-  without an ``ack`` for it, the hclk side holds off the next request for at
-  least 4 hclk cycles and then until the synchronized ``ack`` is low. This
-  keeps a late ERROR ``ack`` from a request that was dropped from answering the
+  own ``sync_2ff``. While the hclk side sees the npu side in reset it raises no
+  request. It answers a STATUS read itself with OKAY and 0, and any other
+  access with its own two-cycle ERROR. Once a request is raised, the hclk side
+  waits for its answer whatever reset it sees, so the ERROR it decides itself
+  never belongs to an access that reached the npu side.
+* ``hresetn`` alone does not clear a handshake in flight. ``req`` stays high
+  until ``ack`` is seen and is then lowered, and the result is discarded. The
+  hclk side holds the address phase of a new access in separate registers and
+  keeps ``hreadyout`` low until the old handshake has ended. ``hresetn``
+  together with the npu reset, as seen on the hclk side, clears ``req``, and
+  the hold-off above keeps a late refusal of that request from answering the
   next one.
-* ``hresetn`` does not clear a handshake in flight unless the npu side is in
-  reset too. ``req`` stays high until ``ack`` is seen and is then lowered, the
-  result is discarded, and a new access waits until that handshake has ended.
-  An access in flight when ``hresetn`` asserts is therefore performed once or
-  not at all, and its answer never reaches a later access.
 
-There are no other crossings. STATUS is read through the handshake, except
-that the hclk side answers a STATUS read itself while it sees the npu side in
-reset.
+The cost of the first rule is that npu_clk must run during an npu reset,
+because an access in flight ends only with the npu side's answer. There are no
+other crossings.
 
 npu reset
 ---------
@@ -303,13 +321,14 @@ the kit's flops with asynchronous clear, kept off the scan chains, and
 ``scan_mode`` forces their output to "not in reset". Two plain npu_clk flops
 follow, and the second one is ``npu_rst``, the synchronous, active-high reset
 of every npu_clk register that has a reset. The kit's scan flops have no reset
-pin, which is why no other register uses an asynchronous reset. The internal
-reset asserts at the second or third npu_clk edge after ``npu_rst_n`` falls,
-so every register, and the two stream handshake flops in particular, changes
-only at a clock edge. It releases within four npu_clk cycles after
-``npu_rst_n`` rises. Any pulse on ``npu_rst_n`` gives an internal reset of at
-least one npu_clk cycle, provided that npu_clk runs and the pulse meets the
-minimum pulse width of the flops' clear pin.
+pin, which is why no other register uses an asynchronous reset. ``npu_rst``
+rises at the second npu_clk edge after ``npu_rst_n`` falls, and the registers
+take the reset at the next edge, so every register, and the two stream
+handshake flops in particular, changes only at a clock edge. ``npu_rst`` falls
+at the fourth npu_clk edge after ``npu_rst_n`` rises. Any pulse on
+``npu_rst_n`` gives an internal reset of at least one npu_clk cycle, provided
+that npu_clk runs and the pulse meets the minimum pulse width of the flops'
+clear pin.
 
 A reset of the npu domain alone has these effects.
 
@@ -317,54 +336,65 @@ A reset of the npu domain alone has these effects.
   and ``res_tvalid`` low, and they stay low while in reset), and every pointer,
   queue and counter is cleared.
 * LAYER, STATUS, ROWS_DONE and BUSY_CYCLES return to their reset values.
-* The SRAM contents survive, except a word that was being written in the cycle
-  in which the reset took effect. The staging registers have no reset and keep
-  their contents.
-* The hclk side answers as described in the interface specification (ERROR
-  for every access except a STATUS read, which reads 0).
+* The SRAM contents survive. An SRAM write in flight is either performed and
+  answered OKAY or not performed and answered ERROR, because the write enables
+  come from flops that the synchronous reset clears at a clock edge. The
+  staging registers have no reset and keep their contents.
+* Accesses are answered as given in Vetchling-DSC interface, section Accesses
+  and resets.
 
 hclk reset
 ----------
 
-``hresetn`` is synchronous to hclk and is the synchronous reset of every hclk
-register, with no synchronizer. A reset of the hclk domain alone resets the AHB
-slave and nothing else. The npu side keeps running, and a layer in progress
-completes with correct results. The AHB slave can take a transfer in the first
-cycle after ``hresetn`` rises, and an access to the npu side then waits until
-any handshake left in flight has ended.
+``hresetn`` is synchronous to hclk, with no synchronizer, and resets the AHB
+slave's transfer state and response flops. ``req`` and its hold-off are
+cleared only by both resets together (see `Crossings`_). A reset of the hclk
+domain alone resets nothing outside the AHB slave. The npu side keeps running,
+and a layer in progress completes with correct results. The AHB slave can take
+a transfer in the first cycle after ``hresetn`` rises, and an access to the npu
+side then waits until any handshake left in flight has ended.
 
 Test and clock gating
 =====================
 
 The block has full scan with 8 chains. Chains 0 to 6 hold npu_clk flops only.
-Chain 7 holds the hclk flops first, then a lockup latch, then npu_clk flops, so
-that all chains are within a few flops of equal length. The flops are swapped
-to SDFH cells after the floorplan and stitched by location after the first
-global placement. The chains invert, because SDFH has only a QN output. The two
-flops of ``reset_sync`` with asynchronous clear are not on a chain.
+Chain 7 holds the 101 hclk flops first, then a DLLx1 lockup latch, then 1,455
+npu_clk flops. The chains are 1,555 or 1,556 flops long, as traced on the
+netlist of the first routed run. The flops are swapped to SDFH cells after the
+floorplan and stitched by location after the first global placement. The
+chains invert, because SDFH has only a QN output. The two flops of
+``reset_sync`` with asynchronous clear are not on a chain.
 
 Every register bank with an enable shared by more than about 8 flops is clocked
 through a ``clock_gate`` (the kit cell ICGx2_ASAP7_75t_L), whose
 ``test_enable`` is tied to ``scan_en``. Small enabled registers use a plain
-enable. Every SRAM wrapper drives the macro's ``ce_in`` with ``ce & ~scan_en``,
-which holds the chip enables low during shift. Read data is valid in the cycle
+enable. The pointwise requantization pipes are gated on ``advance``, and the
+depthwise ones run on the plain clock because they never stall. The first
+trial synthesis has 168 clock gates. Every SRAM wrapper drives the macro's
+``ce_in`` with ``ce & ~scan_en``, which holds the chip enables low during
+shift. Read data is valid in the cycle
 after ``ce`` and only then.
 
 Floorplan
 =========
 
 The floorplan is a rectangle of aspect ratio 1.3:1. The data flow runs west to
-east, and the outline is fixed at RTL freeze.
+east, and the outline is fixed at RTL freeze. The drawing shows the macros as
+the first placed run has them, with ``>`` or ``<`` on the pin side of each.
+The standard cells are placed by the placer around them.
 
 ::
 
-   north edge, AHB pins centred, npu_clk and hclk at the centre
-   +--------+--------------------------------+-------+-------------+
-   |  [RS2  |  ahb_slave, ctrl_regs   [PRM]  |       |  pw  [WGT   |
-   |  [RS1  |  act_input                     | B0 B1 | accum  256  |
-   |  [RS0  |  dw lanes     compactor        | B2 B3 | array x128] |
-   |  act   |                                |       |  res_output | res
-   +--------+--------------------------------+-------+-------------+
+   north edge, AHB pins within 50 um of the centre, npu_clk and hclk at the centre
+        +--------------------------------------------------------------+
+        |                        [PRM]>                          <[WGT] |
+        | [RS2]>                                                 <[   ] |
+        |                                                        <[   ] |
+   act  | [RS1]>                <[B0][B1]>                              | res
+        |                       <[B0][B1]>                              |
+        | [RS0]>                <[B2][B3]>                              |
+        |                       <[B2][B3]>                              |
+        +--------------------------------------------------------------+
    south edge, scan ports and npu_rst_n
 
 Area and outline
@@ -372,9 +402,8 @@ Area and outline
 
 Utilization is counted as cells, taps and macros over the core area, on the
 netlist after the scan flop swap and before any repair. Every figure in this
-table except the macro sizes is an estimate. The trial synthesis will replace
-them, and the measured cell area, core and die outline will appear in runs/
-and in the README.
+first table except the macro sizes is the estimate from which the outline was
+planned. The measured figures follow it.
 
 ===========================================================  ============  ============
 Item                                                         Count         Area (um2)
@@ -400,38 +429,60 @@ points to the starting 54%.
 The row SRAM column needs 3 x 42 um plus four 2 um halos, which is 134 um of
 the 142 um core height.
 
+The floorplan stage sizes the core from the synthesized netlist at 54% and
+1.3:1, counting every flop as the SDFH cell that replaces it.
+
+===============================  =====================================  ======================
+Figure                           Measured                               Run
+===============================  =====================================  ======================
+Cells                            51,047 (51,038 standard cells and 9    first trial synthesis
+                                 macros)
+Registers                        12,444                                 first trial synthesis
+Area with macros                 13,417 um2                             first trial synthesis
+Cell area after the scan swap    8,806 um2                              first placed run
+Taps                             about 156 um2                          first placed run
+Core                             187.488 x 144.180 um (27,032 um2,      first placed run
+                                 1.300:1)
+Die                              191.808 x 148.500 um (28,484 um2)      first placed run
+Utilization after the scan swap  53.7%                                  first placed run
+===============================  =====================================  ======================
+
+The cell count and the cell area fall within the estimate. The registers are
+about a quarter more than the 10,000 flops estimated, and the core is 3.5 um
+wider and 2.2 um taller, so the row SRAM column takes 134 um of 144.180 um.
+
 Macro placement
 ---------------
 
 Every macro has its pins on one vertical edge, and its orientation is chosen to
 face the pins towards its logic. Macros keep a 2 um halo and at least 6 um on
-their pin side.
+their pin side. The floorplan script finds each macro by its master and
+instance path.
 
-==============================================  ===============  =========================
-Wrapper instance                                Macro            Placement
-==============================================  ===============  =========================
-``u_act_input/u_row_sram0`` to ``u_row_sram2``  fakeram_256x64   column of three a few um
-                                                                 inside the west edge,
-                                                                 pins facing east to the
-                                                                 depthwise lanes
-``u_ctrl/u_param_sram``                         fakeram_256x64   north, between the
-                                                                 control logic and both
-                                                                 convolution units
-``u_bank_arbiter/u_bank0`` to ``u_bank3``       fakeram7_256x32  back to back in two
-                                                                 columns between the
-                                                                 compactor and the
-                                                                 pointwise unit, so the
-                                                                 arbiter's multiplexers
-                                                                 sit at the pins
-``u_pw/u_weight_sram``                          fakeram_256x128  north-east, pins facing
-                                                                 west to the pointwise
-                                                                 lanes
-==============================================  ===============  =========================
+==============================================  ===============  ==============================================
+Wrapper instance                                Macro            Placement in the first placed run
+==============================================  ===============  ==============================================
+``u_act_input/u_row_sram0`` to ``u_row_sram2``  fakeram_256x64   column of three 2 um inside the west edge,
+                                                                 centred in height, pins facing east to the
+                                                                 input buffer and the depthwise lanes
+``u_ctrl/u_param_sram``                         fakeram_256x64   north edge above the banks, pins facing east
+                                                                 to its read arbiter and the units' parameter
+                                                                 registers, which the placer puts east of it.
+                                                                 With the pins facing west, the trial placement
+                                                                 had a WNS 16 ps worse.
+``u_bank_arbiter/u_bank0`` to ``u_bank3``       fakeram7_256x32  back to back in two columns at x of about 70
+                                                                 um on the south edge. The west column faces
+                                                                 west to the compactor and the east column east
+                                                                 to the pointwise unit. Banks 0 and 1, which
+                                                                 are read together, are side by side, as are
+                                                                 banks 2 and 3.
+``u_pw/u_weight_sram``                          fakeram_256x128  north-east corner, pins facing west to the
+                                                                 pointwise lanes
+==============================================  ===============  ==============================================
 
-The macro inside each wrapper is ``u_macro``. The input skid buffer and write
-addressing sit east of the row SRAMs, and the activation nets cross the macros
-on M6, the horizontal layer above the macros' M1 to M4 obstructions. The
-result buffer sits south of the weight SRAM at the east edge.
+The macro inside each wrapper is ``u_macro``. The activation nets reach the
+input buffer across the row SRAM column, above the macros' M1 to M4
+obstructions.
 
 Pins
 ----
@@ -439,24 +490,26 @@ Pins
 =====  ===================================================  ============  ============
 Edge   Ports                                                Pins          Edge (um)
 =====  ===================================================  ============  ============
-West   activation stream                                    67            142
-East   result stream                                        67            142
-North  AHB-Lite and ``hresetn`` (91), ``npu_clk`` and       93            184
-       ``hclk`` at the centre
-South  ``scan_en``, ``scan_mode``, ``scan_in``,             19            184
+West   activation stream                                    67            148.500
+East   result stream, below the weight SRAM                 67            148.500
+North  AHB-Lite and ``hresetn`` (91) within 50 um of the    93            191.808
+       centre, ``npu_clk`` and ``hclk`` at the centre
+South  ``scan_en``, ``scan_mode``, ``scan_in``,             19            191.808
        ``scan_out``, ``npu_rst_n``
 =====  ===================================================  ============  ============
 
-The edge lengths are those of the estimated core.
+The edge lengths are those of the die of the first placed run. The pins on the
+west and east edges are on M6 and those on the north and south edges on M5.
 
 Layers and power grid
 ---------------------
 
-Signals and clocks use M1 to M7, and M8 and M9 carry power only. The grid has
-M1 and M2 rails, M5 and M6 straps (with a macro grid on M5 over the macros' M4
-pins), and an M8 and M9 mesh. The M9 straps are the block's supply pins
-(``VDD`` and ``VSS``). Static IR drop must stay within 3% per rail with the
-macro powers in the integration notes.
+Signals and clocks are routed on M2 to M7, above the cells' own M1, and M8 and
+M9 carry power only. The grid has M1 and M2 rails, M5 and M6 straps (with a
+macro grid on M5 over the macros' M4 pins), and an M8 and M9 mesh. The M9
+straps are the block's supply pins (``VDD`` and ``VSS``). Static IR drop must
+stay within 3% per rail with the macro powers in Vetchling-DSC integration,
+section Power. It has not been measured yet.
 
 Clock tree plan
 ===============
@@ -476,6 +529,10 @@ measures insertion delay and skew with the nine macros included, at every
 layout from the clock tree on, and a miss stands in signoff/pending with its
 figure. The hclk tree has no insertion target beyond the AHB port budgets.
 
+The first routed run measured an npu_clk insertion delay of about 301 ps and a
+skew of about 36 ps with the macros included. The insertion delay is 1 ps over
+its target and 49 ps inside its limit, and the skew is 24 ps under its target.
+
 Vt plan
 =======
 
@@ -493,6 +550,11 @@ under about 45%, the accumulate loop is shortened in the RTL (for example with
 carry-save accumulators resolved in the requantizer). The project's own script
 measures the Vt mix at every stage.
 
+The measured mix is far above the 45% at which that change is due. The first trial synthesis mapped
+80.2% of the cells to RVT, 19.8% to LVT and none to SLVT, and the first placed
+run has 74.4% RVT and 7.6% SLVT, so the accumulate loop needs no carry-save
+change. The Vt mix of the routed and final netlists is not recorded yet.
+
 Timing plan
 ===========
 
@@ -509,6 +571,10 @@ and hold also at the fast corner. The setup uncertainty is 28 ps on npu_clk and
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within 5% of the period (47 ps) before routing starts.
+The first placed run met this with a WNS of +26.0 ps and a TNS of 0 at the slow
+corner, with ideal clocks. The first routed run has a setup WNS of +28.3 ps at
+the slow corner and a hold WNS of +8.6 ps at the fast corner, with a global
+route overflow of 0. The port timing has not been recorded on its own.
 
 The ports are budgeted against the clock of their interface, and the external
 delay is the same in both directions. The table gives what is left inside the
@@ -536,113 +602,136 @@ clock is planned.
 Verification plan
 =================
 
-A Python reference model in model/ gives every result bit-exactly, for any
-C_in, C_out, stride and P in range. It writes the test cases in tests/cases/
-(the layer word, weight and parameter SRAM images, input beats and expected
-result beats), each file marked as generated by model/make_cases.py.
+A Python reference model (model/dsc_model.py) gives every result bit-exactly,
+for any C_in, C_out, stride and P from 6 to 12. Its 68 pytest tests check it
+against hand examples, the entry format and memory layouts, that P does not
+change a result, and that the committed cases are current. The model writes
+the 7 test cases in tests/cases/ (the layer word, weight and parameter SRAM
+images, input beats and expected result beats), each file marked as generated
+by model/make_cases.py.
 
 The self-checking testbench in tb/ takes its expected behaviour from this
-specification, the interface specification and the model only, never from the
-RTL. It loads a case through the AHB port, drives the input stream, and checks
-every result beat and every AHB response. The run is selected with
-``+test=NAME``.
+specification, Vetchling-DSC interface and the model only, never from the RTL.
+It loads a case through the AHB port, drives the input stream, and checks every
+result beat and every AHB response. The run is selected with ``+test=NAME``,
+and tb/run_bench.sh runs all of them. Each run prints its progress and ends on
+``BENCH PASS`` or ``BENCH FAIL``.
 
-================  ==================  =================================================
-Run               Cases               Checks
-================  ==================  =================================================
-``workload``      workload            64-to-64, stride 1, 16 rows (rows 0 to 5 dense,
-                                      rows 8 to 15 with half of each channel zero).
-                                      Prints the two row-cycle figures and gives the
-                                      activity for power.
-``stride2``       stride2             stride 2, 8 rows, the discarded last input row
-``small``         small8, small16     drain-bound passes at C_in = 8 and 16
-``sparse``        sparse              channel counts of every residue mod 4, all-zero
-                                      channels, an all-zero row
-``zero``          zero                every depthwise output zero
-``backpressure``  workload, sparse    ``res_tready`` low for long stretches (300 cycles
-                                      and more) and gaps in ``act_tvalid``
-``ahb``           mini                every register, field and error response,
-                                      accesses while busy, the staging registers,
-                                      STATUS write-one-to-clear
-``tlast``         mini                a missing or extra ``act_tlast`` sets
-                                      tlast_error, and the layer completes by count
-``npu_reset``     workload, mini      short and long ``npu_rst_n`` pulses during both
-                                      streams and during a pending AHB write, an access
-                                      in the first cycle after the reset ends, and a
-                                      whole layer after it
-``hresetn``       workload, mini      ``hresetn`` pulses in mid-access at several
-                                      phases, an access in the first cycle after it,
-                                      and a layer in progress that completes
-================  ==================  =================================================
+==============================  ==================================================================
+Run                             Checks
+==============================  ==================================================================
+``+test=workload``              workload case (64 to 64, stride 1, 16 rows), both streams free.
+                                Prints ``dense_row_cycles`` and ``sparse_row_cycles``, the worst
+                                interval between last beats of consecutive rows over rows 2 to 5
+                                and 10 to 15, and fails above 2,100 or 1,100.
+``+test=stride2``               stride2 case (8 rows, discarded last row and column)
+``+test=small``                 small8 then small16 (drain-bound). Fails if a small8 row interval
+                                exceeds 580 cycles, 10% over the estimate.
+``+test=sparse``                sparse then zero cases (every residue mod 4, all-zero channels and
+                                rows)
+``+test=backpressure +seed=5``  random gaps on both streams (small8, zero, stride2, workload), six
+                                ``res_tready`` holds of 310 to 450 cycles in mid-row,
+                                ``res_tdata`` and ``res_tlast`` stable while held
+``+test=ahb +seed=6``           both SRAMs written with 256 random words and read back, every
+                                unsupported size and misaligned offset, unmapped addresses, LAYER
+                                limits, read-only writes, IDLE and BUSY transfers, another slave's
+                                wait states, tlast_error set and cleared, no beat taken while
+                                idle, every ERROR case while busy
+``+test=npu_reset +seed=7``     1 ns and 37 ns resets with both streams moving, streams low in
+                                reset, reset values, mini case bit-exact after each reset, pending
+                                commits (ERROR, word unchanged) and reads (ERROR, or OKAY with the
+                                true value), STATUS during a reset, 24 resets against queued
+                                accesses, 14 accesses swept over the first bus cycles after the
+                                reset, ``scan_mode`` bypass
+``+test=hclk_reset +seed=8``    128 ``hresetn`` pulses 1 to 8 cycles into an access while a layer
+                                runs, the next access in the first cycle after gets its own
+                                answer, the layer finishes bit-exact, writes performed once or not
+                                at all, 20 cases of ``hresetn`` just after an npu reset
+``+test=reset_ack +seed=9``     case S2 of Design review in 96 variants, in which the pending write
+                                must get ERROR and not be performed, and the next write must get
+                                OKAY and be performed
+``+test=random``, seeds 10, 11  random case order, gaps, holds, tlast errors, AHB gaps
+==============================  ==================================================================
+
+All 11 runs pass on the RTL, in about 10 s together with the two-state
+simulator, and the same runs pass in the four-state simulator. The workload
+run gives ``dense_row_cycles`` 2,049 and ``sparse_row_cycles`` 1,025, and the
+small run a small8 row interval of 544 cycles.
 
 The sign-off command runs the testbench on the RTL and on the netlists, runs
-the mutants from the first landing whose testbench passes, and measures
-coverage from RTL freeze on. A surviving mutant gets a better test. The project
-writes no copy or wrapper of these checks. Its own scripts cover the rest.
+the mutants, and measures coverage. The project writes no copy or wrapper of
+these checks. 29 of 30 mutants over all modules and 19 of 20 in the control
+logic are killed. Coverage is 100% of lines (970 of 970) and
+98.7% of branches (386 of 391). These are the two surviving mutants, and
+neither changes anything that Vetchling-DSC interface defines at the ports, so
+no test at the ports can kill them.
 
-* A scan shift simulation through every chain.
-* A short four-state simulation in which no control output is unknown after
-  reset.
-* Clock insertion and skew with the macros included, the Vt mix, utilization,
-  and the floorplan and scan settings (utilization, keep-outs, pin sides,
-  macro orientation, chains, routing layers), at each stage.
+* ``dw_unit`` with ``last_group`` never true. The depthwise unit then makes only
+  idle parameter reads after the layer's last group.
+* ``ctrl_regs`` with ``op_error`` loaded one cycle early. This moves by one
+  cycle the npu_clk cycle in which busy is sampled for a refusal, which the
+  interface leaves open.
 
-The block has one level, so flat timing is its own timing. No test has been
-run against this specification yet. Results will be recorded in runs/.
+The project's own scripts cover the rest.
+
+* scripts/vt_mix.py, the share of each threshold voltage against the SLVT limit.
+* scripts/utilization.py, the floorplan's utilization against 54%.
+* scripts/floorplan_check.py, keep-outs, pin sides, macro orientation, chains
+  and routing layers.
+* scripts/clock_report.py, npu_clk insertion delay and skew with the macros.
+* scripts/scan_shift_check.py, which traces the 8 chains of the routed netlist
+  and shifts patterns through them.
+* scripts/xcheck_reset.py, the four-state reset check of the RTL and the
+  netlists, in which every control output must be known after reset.
+
+The first three were each seen to fail on a bad input made from the layout by
+scripts/layout_checks_selftest.py. The scan and reset checks have self-test
+targets that break a copy of the netlist or leave out the reset. The clock
+script has not yet been seen to fail on a bad input.
+
+The block has one level, so flat timing is its own timing.
 
 Targets
 =======
 
-Every target of the requirements is listed here with its limit. None has been
-measured yet, and the measured figures will appear in runs/ and in the README.
+Every target of the requirements is listed here with its limit and the result
+so far, with the run that gave it. The run records are in runs/.
 
-==================  =================================  =================================
-Target              Limit                              Measured by
-==================  =================================  =================================
-Bit-exact results   every beat                         testbench on RTL and netlists, in
-                                                       sign-off
-Dense row time      at most 2,100 cycles               workload run,
-                                                       ``bench_dense_row_cycles``
-Half-zero row time  at most 1,100 cycles               workload run,
-                                                       ``bench_sparse_row_cycles``
-Clock periods       943 ps (npu_clk) and 2.5 ns        sign-off setup and hold at SS and
-                    (hclk) in function mode            FF with 5% OCV
-Scan shift          100 MHz, 8 chains                  sign-off shift mode, own scan
-                                                       shift simulation
-Uncertainty         setup 28 ps (npu_clk) and 75 ps    limits file, sign-off timing
-                    (hclk), hold 8 ps
-Activation budget   400 ps both ways                   sign-off port budgets
-Result budget       450 ps both ways                   sign-off port budgets
-AHB budget          1.1 ns both ways                   sign-off port budgets
-Insertion delay     at most 350 ps (target 300) on     own clock script
-                    npu_clk, macros included
-Clock skew          at most 80 ps (target 60) on       own clock script
-                    npu_clk, macros included
-SLVT share          at most 32% of cells at every      own Vt-mix script
-                    stage
-Final RVT share     at least 35%                       own Vt-mix script on the final
-                                                       netlist
-Start utilization   54%                                own utilization script, floorplan
-                                                       check in CI
-Static IR drop      at most 3% per rail, with the      sign-off power grid and IR drop
-                    macro powers
-Outline             rectangle, 1.3:1, fixed at RTL     floorplan check in CI
-                    freeze
-Pin sides           activation west, result east, AHB  floorplan check in CI
-                    and clocks north
-Routing layers      signals M1 to M7, power M8 and M9  floorplan check in CI, sign-off
-                                                       routing
-Cell count          about 50,000 planned, at most      synthesis cell count in runs/,
-                    100,000                            sign-off
-Scan and gating     every flop on a chain except the   own scan shift simulation,
-                    two asynchronous flops of          sign-off structure check
-                    ``reset_sync``
-State after reset   no control output unknown          own four-state simulation
-Reset behaviour     each reset alone, and an access    ``npu_reset`` and ``hresetn``
-                    in the first cycle after it, as    runs
-                    specified
-Other checks        equivalence, crossings, slew,      sign-off
-                    capacitance, fanout, antennas,
-                    DRC and LVS with no error beyond
-                    a stock block's
-==================  =================================  =================================
+==================  ========================================  ========================================
+Target              Limit                                     Result so far
+==================  ========================================  ========================================
+Bit-exact results   every beat                                all 11 testbench runs pass on the RTL,
+                                                              netlists not recorded yet
+Row times           at most 2,100 cycles dense and 1,100      2,049 and 1,025, workload run
+                    half zero
+Clock periods       943 ps (npu_clk) and 2.5 ns (hclk) in     setup WNS +28.3 ps (SS), hold WNS +8.6
+                    function mode                             ps (FF), first routed run
+Scan shift          100 MHz, 8 chains                         8 chains shifted on the routed netlist,
+                                                              timing not recorded yet
+Uncertainty         setup 28 ps (npu_clk) and 75 ps (hclk),   set in the constraints of both modes
+                    hold 8 ps
+Port budgets        400 ps activation, 450 ps result, 1.1 ns  not recorded yet
+                    AHB, both ways
+npu_clk tree        insertion at most 350 ps (target 300),    about 301 ps and 36 ps, first routed run
+                    skew at most 80 ps (target 60), macros
+                    included
+Vt mix              SLVT at most 32% of cells at every        SLVT 0 at the first trial synthesis and
+                    stage, final RVT at least 35%             7.6% in the first placed run, final RVT
+                                                              not recorded yet (74.4% placed)
+Start utilization   54%                                       53.7%, first placed run
+Static IR drop      at most 3% per rail                       not measured yet
+Outline             rectangle, 1.3:1, fixed at RTL freeze     core 187.488 x 144.180 um, 1.300:1
+Pins and layers     activation west, result east, AHB and     set by the floorplan script, floorplan
+                    clocks north, signals M1 to M7, power M8  check not recorded yet
+                    and M9
+Cell count          about 50,000, at most 100,000             51,047, first trial synthesis
+Scan and gating     every flop on a chain except the two      8 chains traced on the routed netlist
+                    flops of ``reset_sync``
+State after reset   no control output unknown                 every control output known, own
+                                                              four-state reset check
+Reset behaviour     as in Vetchling-DSC interface             ``npu_reset``, ``hclk_reset`` and
+                                                              ``reset_ack`` runs pass
+Other checks        equivalence, crossings, slew,             sign-off, not recorded yet
+                    capacitance, fanout, antennas, DRC and
+                    LVS with no error beyond a stock block's
+==================  ========================================  ========================================
