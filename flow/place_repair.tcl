@@ -6,6 +6,9 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 check_constraints $flow_dir/3_place.constraints.rpt
 
+# Buffer every signal port, so that each port drives or loads one cell beside its pin
+buffer_ports -inputs -outputs
+
 # Fix slew and load on the placed netlist, then legalize
 repair_design
 detailed_placement
