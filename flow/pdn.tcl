@@ -17,21 +17,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Lay each M8 strap, which runs parallel to M6, centred on an M6 strap of its own net, VDD on the
-# second M6 pair and VSS on the third, and every fourth pair after them
-set m6_centre [expr {0.513 + 0.288 / 2}]
-set m8_offset [expr {$m6_centre + 5.4 - 0.8}]
-set m8_spacing [expr {5.4 + 0.288 + 0.096 - 1.6}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $m8_spacing -pitch 21.6 -offset $m8_offset
+# Run M7 straps north to south, so that M6 reaches the M8 and M9 mesh through cross-overs
+# only. M8 runs parallel to M6, and a stack through M7 along their overlap would leave M7 shapes
+# far wider than the layer's 0.64 um limit across the flow.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.44 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so where their straps overlap the stack through M7 runs their
-# whole length. Small cuts 2 um apart keep most M7 tracks free across it, and the wide V6 cuts,
-# whose M7 pads would cover it, stay out.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {2.0 0.08} -dont_use_vias M7_M6widePWR1p152
+# Space the V6 cuts, whose default array breaks the deck's via spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 
 # The default cut array between M8 and M9 breaks the V8 spacing, so its pitch is given
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
