@@ -93,3 +93,28 @@ include tools/equivalence.mk
 
 -include flow/backend.mk
 -include flow/checks.mk
+
+# Sign-off: the whole flow, the sign-off command, and the project's own checks of what it does
+# not measure. Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff/dsc_engine
+VT_STAGES = 3_place 4_cts 5_route 6_final
+.PHONY: signoff vt-report
+vt-report: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(BUILD)/handoff
+	@status=0; for stage in $(VT_STAGES); do \
+	  echo "== Vt mix at $$stage"; python3 scripts/vt_mix.py $(FLOW_DIR)/$$stage.def --max-slvt 32 || status=1; \
+	done; \
+	python3 scripts/vt_mix.py $(FLOW_DIR)/6_final.v --max-slvt 32 --min-rvt 35 | tee $(BUILD)/handoff/$(TOP).vt_mix.txt \
+	  || status=1; exit $$status
+
+signoff: finish picture handoff
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clocks || status=1; \
+	$(MAKE) --no-print-directory vt-report || status=1; \
+	python3 scripts/utilization.py $(FLOW_DIR)/2_2_scan_swap.def --target 54 $(addprefix --lef ,$(LEFS)) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-check || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
+	exit $$status
