@@ -1,0 +1,16 @@
+name,figure,value
+dsc_engine,bench_dense_row_cycles,2049
+dsc_engine,bench_sparse_row_cycles,1025
+dsc_engine,cell_area_um2,9755.61
+dsc_engine,core_area_um2,27032
+dsc_engine,die_area_um2,28483.5
+dsc_engine,excepted_endpoints,1608
+dsc_engine,exceptions,12
+dsc_engine,hold_slack_ns,0.004741
+dsc_engine,max_delays_ns,0.943
+dsc_engine,period_ns,0.943
+dsc_engine,power_mw,51.7994
+dsc_engine,setup_slack_ns,0.02219
+dsc_engine,synth_cells,50879
+dsc_engine,timed_endpoints,67173
+dsc_engine,wire_length_um,359245
