@@ -694,44 +694,55 @@ The block has one level, so flat timing is its own timing.
 Targets
 =======
 
-Every target of the requirements is listed here with its limit and the result
-so far, with the run that gave it. The run records are in runs/.
+Every target of the requirements is listed here with its limit and the check
+that measures it. The measured figures, with the run and commit that gave
+each, are in the README's table of targets and results, and the run records
+are in runs/.
 
 ==================  ========================================  ========================================
-Target              Limit                                     Result so far
+Target              Limit                                     Measured by
 ==================  ========================================  ========================================
-Bit-exact results   every beat                                all 11 testbench runs pass on the RTL,
-                                                              netlists not recorded yet
-Row times           at most 2,100 cycles dense and 1,100      2,049 and 1,025, workload run
+Bit-exact results   every result beat                         the bench on the RTL, and on the
+                                                              synthesized and final netlists
+                                                              (sign-off bench and gatesim)
+Row times           at most 2,100 cycles dense and 1,100      the workload run's figures
                     half zero
-Clock periods       943 ps (npu_clk) and 2.5 ns (hclk) in     setup WNS +28.3 ps (SS), hold WNS +8.6
-                    function mode                             ps (FF), first routed run
-Scan shift          100 MHz, 8 chains                         8 chains shifted on the routed netlist,
-                                                              timing not recorded yet
-Uncertainty         setup 28 ps (npu_clk) and 75 ps (hclk),   set in the constraints of both modes
-                    hold 8 ps
-Port budgets        400 ps activation, 450 ps result, 1.1 ns  not recorded yet
+Clock periods       943 ps (npu_clk) and 2.5 ns (hclk) in     sign-off slack, both modes, SS, TT and
+                    function mode, SS 0.63 V 100 C, 5% OCV    FF with extracted parasitics
+Hold                8 ps uncertainty, at SS and FF            sign-off slack
+Scan shift          100 MHz, 8 chains                         sign-off slack in shift mode, own scan
+                                                              shift check
+Port budgets        400 ps activation, 450 ps result, 1.1 ns  sign-off sdc, clocks and slack
                     AHB, both ways
-npu_clk tree        insertion at most 350 ps (target 300),    about 301 ps and 36 ps, first routed run
+npu_clk tree        insertion at most 350 ps (target 300),    own clock report at the slow corner
                     skew at most 80 ps (target 60), macros
                     included
-Vt mix              SLVT at most 32% of cells at every        SLVT 0 at the first trial synthesis and
-                    stage, final RVT at least 35%             7.6% in the first placed run, final RVT
-                                                              not recorded yet (74.4% placed)
-Start utilization   54%                                       53.7%, first placed run
-Static IR drop      at most 3% per rail                       not measured yet
-Outline             rectangle, 1.3:1, fixed at RTL freeze     core 187.488 x 144.180 um, 1.300:1
-Pins and layers     activation west, result east, AHB and     set by the floorplan script, floorplan
-                    clocks north, signals M1 to M7, power M8  check not recorded yet
+Vt mix              SLVT at most 32% of cells at every        own Vt-mix script at every stage and on
+                    stage, final RVT at least 35%             the final netlist
+Start utilization   54%                                       own utilization script on the scan
+                                                              netlist
+Static IR drop      at most 3% per rail                       sign-off ir
+Outline             rectangle, 1.3:1, fixed at RTL freeze     floorplan check
+Pins and layers     activation west, result east, AHB and     floorplan check, sign-off routing
+                    clocks north, signals M1 to M7, power M8
                     and M9
-Cell count          about 50,000, at most 100,000             51,047, first trial synthesis
-Scan and gating     every flop on a chain except the two      8 chains traced on the routed netlist
+Cell count          about 50,000, at most 100,000             sign-off size
+Scan and gating     every flop on a chain except the two      own scan shift check, floorplan check
                     flops of ``reset_sync``
-State after reset   no control output unknown                 every control output known, own
-                                                              four-state reset check
+State after reset   no control output unknown                 own four-state reset check
 Reset behaviour     as in Vetchling-DSC interface             ``npu_reset``, ``hclk_reset`` and
-                                                              ``reset_ack`` runs pass
-Other checks        equivalence, crossings, slew,             sign-off, not recorded yet
-                    capacitance, fanout, antennas, DRC and
-                    LVS with no error beyond a stock block's
+                                                              ``reset_ack`` runs
+Other checks        equivalence, crossings, slew,             sign-off
+                    capacitance, fanout, DRC and LVS with no
+                    error beyond a stock block's
 ==================  ========================================  ========================================
+
+RTL freeze
+==========
+
+The RTL and the outline are frozen from the commit whose message begins
+"Freeze the RTL and the outline". The die is 191.808 x 148.500 um
+(28,483 um2), and the core 187.488 x 144.180 um (27,032 um2, 1.300:1), which
+gave 53.7% utilization on the scan netlist against the 54% start. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+written in its commit and its run record, and gets the same review as the plan.
