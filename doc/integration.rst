@@ -72,10 +72,10 @@ Clocks
 ===========  ===========  =============  ==============================================
 Clock        Pin          Period         Latency inside the block
 ===========  ===========  =============  ==============================================
-``npu_clk``  north,       943 ps (shift  insertion delay about 301 ps and skew about 36
-             centre, M5   10 ns)         ps at the slow corner, the nine macros
-                                         included, in the first routed run (target 300
-                                         ps and 60 ps, limit 350 ps and 80 ps)
+``npu_clk``  north,       943 ps (shift  insertion delay 310.6 ps and skew 51.1 ps at
+             centre, M5   10 ns)         the slow corner, the nine macros included,
+                                         in run R04 (target 300 ps and 60 ps, limit
+                                         350 ps and 80 ps)
 ``hclk``     north,       2.5 ns (shift  no target beyond the AHB port budgets
              centre, M5   10 ns)
 ===========  ===========  =============  ==============================================
@@ -179,16 +179,20 @@ layers, and you only need to reload what changes. While busy is set, you
 cannot read or write either SRAM, write LAYER or start a layer. These
 accesses get ERROR.
 
-Not yet measured
-================
+Measured and not measured
+=========================
 
-The following have not been measured or recorded yet:
+Run R04 measured what the sign-off command checks on the routed block: timing
+in both modes at every corner with extracted parasitics (setup +22.2 ps, hold
++4.7 ps), the port budgets, a static IR drop of 1.56% per rail, 51.8 mW at the
+workload activity (1.25 mW of leakage), DRC, LVS, equivalence and crossings.
+The final netlist holds 75.8% RVT and 8.1% SLVT, and utilization after routing
+is 57.2%.
 
-* the static IR drop, and the power of the standard cells at the workload
-  activity
-* the port timing against the budgets, and the shift-mode timing
-* the Vt mix of the routed and final netlists
-* utilization after the clock tree, repair and routing
+These have not been measured:
+
 * the timing of the hand-off Liberty views against the routed block
-* DRC, LVS, antennas, equivalence and crossings, which the sign-off command
-  checks
+* antennas, for which the kit has no rules
+* SRAM timing and power beyond the typical-only views, so those figures are
+  estimates
+

@@ -529,9 +529,11 @@ measures insertion delay and skew with the nine macros included, at every
 layout from the clock tree on, and a miss stands in signoff/pending with its
 figure. The hclk tree has no insertion target beyond the AHB port budgets.
 
-The first routed run measured an npu_clk insertion delay of about 301 ps and a
-skew of about 36 ps with the macros included. The insertion delay is 1 ps over
-its target and 49 ps inside its limit, and the skew is 24 ps under its target.
+The first routed run (R02) measured an npu_clk insertion delay of about 301 ps
+and a skew of about 36 ps with the macros included. In run R04, after the clock
+gates were split into clusters of at most 16 sinks within 30 um for clock slew,
+the insertion delay is 310.6 ps and the skew 51.1 ps: 11 ps over the insertion
+target and 39 ps inside its limit, and 9 ps under the skew target.
 
 Vt plan
 =======
@@ -553,7 +555,9 @@ measures the Vt mix at every stage.
 The measured mix is far above the 45% at which that change is due. The first trial synthesis mapped
 80.2% of the cells to RVT, 19.8% to LVT and none to SLVT, and the first placed
 run has 74.4% RVT and 7.6% SLVT, so the accumulate loop needs no carry-save
-change. The Vt mix of the routed and final netlists is not recorded yet.
+change. In run R04 no stage has more than 10.0% SLVT (the most, after the clock
+tree), and the final netlist has 75.8% RVT, 16.1% LVT and 8.1% SLVT, so the
+leakage recovery stage swaps nothing.
 
 Timing plan
 ===========
@@ -572,9 +576,10 @@ and hold also at the fast corner. The setup uncertainty is 28 ps on npu_clk and
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within 5% of the period (47 ps) before routing starts.
 The first placed run met this with a WNS of +26.0 ps and a TNS of 0 at the slow
-corner, with ideal clocks. The first routed run has a setup WNS of +28.3 ps at
-the slow corner and a hold WNS of +8.6 ps at the fast corner, with a global
-route overflow of 0. The port timing has not been recorded on its own.
+corner, with ideal clocks (R01). In run R04 the sign-off command measured a
+worst setup slack of +22.2 ps at the slow corner and a worst hold slack of
++4.7 ps at the fast corner, with extracted parasitics, in both modes, and held
+every port budget to the limits.
 
 The ports are budgeted against the clock of their interface, and the external
 delay is the same in both directions. The table gives what is left inside the
