@@ -83,7 +83,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	  $(addprefix --lef ,$(LEFS))
 
 # Each layout check fails on a bad input made from this layout
-check-layout-selftest: $(FLOW_DIR)/3_place.odb
+check-layout-selftest: $(FLOW_DIR)/4_cts.odb
 	python3 scripts/layout_checks_selftest.py --flow-dir $(FLOW_DIR) --work $(BUILD)/checks/layout
 
 clean-flow:

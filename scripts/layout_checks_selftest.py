@@ -69,6 +69,19 @@ def broken_layout(source, target):
         handle.write(text)
 
 
+def clock_reports(source, late, short):
+    """Copies of a clock sink report: one register 200 ps late, and one cut before its end line."""
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+    index = next(number for number, line in enumerate(lines) if line.startswith("register "))
+    kind, name, arrival = lines[index].split()
+    moved = lines[:index] + [f"{kind} {name} {float(arrival) + 200.0:.2f}"] + lines[index + 1:]
+    with open(late, "w") as handle:
+        handle.write("\n".join(moved) + "\n")
+    with open(short, "w") as handle:
+        handle.write("\n".join(lines[:-1]) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow-dir", default="build/flow")
@@ -90,6 +103,12 @@ def main():
     slvt_netlist(netlist)
     broken = os.path.join(args.work, "broken.def")
     broken_layout(placed, broken)
+    clock_report = os.path.join(HERE, "clock_report.py")
+    clocks = os.path.join(args.flow_dir, "4_cts.clock.rpt")
+    late = os.path.join(args.work, "late.clock.rpt")
+    short = os.path.join(args.work, "short.clock.rpt")
+    if os.path.exists(clocks):
+        clock_reports(clocks, late, short)
 
     results = [
         expect_miss("vt_mix on a netlist of 50% SLVT", [vt_mix, netlist], "SLVT share 50.0% is over 32.0%"),
@@ -105,6 +124,14 @@ def main():
         expect_miss("floorplan_check on bank columns 0.01 um apart", [floorplan_check, broken, "--swap-def", swapped],
                     "MISS u_bank0 and u_bank1 stand back to back 0.010 um apart"),
     ]
+    if os.path.exists(clocks):
+        results += [
+            expect_miss("clock_report with one register 200 ps late", [clock_report, late], "FAIL skew"),
+            expect_miss("clock_report on a report cut before its end line", [clock_report, short], "cut short"),
+        ]
+    else:
+        print(f"selftest: clock_report not tried: {clocks} is missing (make cts first)")
+        results.append(False)
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if all(results) else 1
