@@ -14,15 +14,6 @@ extract_both_corners $flow_dir/5_3_recover.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Aim and guard band
-# The stage aims above the 35% floor, so that later fixes, which add LVT and SLVT cells, leave
-# the floor standing. A cell is swapped only with this much setup slack, and the design must
-# keep the setup slack that it had, or this margin if it had more.
-set rvt_aim 0.40
-set keep_margin 10.0
-set slack_needed [dict create L 25.0 SL 60.0]
-set batch_size 1500
-
 # Return the cells that count towards the threshold mix
 proc logic_cells {} {
   set cells {}
@@ -53,7 +44,18 @@ proc report_mix {label} {
   puts [format "recover: %s, %d cells, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $label $total \
     [expr {100.0 * [dict get $counts R] / $total}] [expr {100.0 * [dict get $counts L] / $total}] \
     [expr {100.0 * [dict get $counts SL] / $total}]]
-  return [expr {double([dict get $counts R]) / $total}]
+}
+
+# Return the leakage of the whole block at one corner in mW, macros included
+# Leakage needs no switching activity, but the power report wants one for the inputs, so they
+# get the activity that the sign-off power figure assumes by default.
+set_power_activity -input -activity 0.1 -duty 0.5
+proc leakage_mw {corner} {
+  with_output_to_variable text [list report_power -corner $corner]
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $text -> watts] || ![string is double $watts]} {
+    error "recover: no total leakage in the power report:\n$text"
+  }
+  return [expr {1000.0 * $watts}]
 }
 
 # Return the worst setup slack through a cell's output pins
@@ -88,75 +90,137 @@ proc twin {inst vt} {
   return $other
 }
 
-set share [report_mix before]
-lassign [worst_slacks] setup_start hold_start
-puts [format "recover: setup WNS %.1f ps, hold WNS %.1f ps before" $setup_start $hold_start]
-set setup_floor [expr {min($setup_start, $keep_margin)}]
-set hold_floor [expr {min($hold_start, 0.0)}]
+# Return the count of slew, capacitance and fanout violations
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
 
-# Collect the candidates once: logic cells in LVT or SLVT with an RVT twin
+# Return the names of the cells that drive or own a pin over its slew, capacitance or fanout limit
+proc limit_offenders {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set names [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} continue
+    dict set names [get_full_name [get_cells -of_objects $pins]] 1
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+      dict set names [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  dict keys $names
+}
+
+# Start figures
+report_mix before
+set leakage_start [dict create]
+foreach corner {slow fast} { dict set leakage_start $corner [leakage_mw $corner] }
+lassign [worst_slacks] setup_start hold_start
+set limits_start [limit_violations]
+puts [format "recover: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations before" \
+  $setup_start $hold_start $limits_start]
+puts [format "recover: leakage %.3f mW slow, %.3f mW fast before" \
+  [dict get $leakage_start slow] [dict get $leakage_start fast]]
+
+# Guard band
+# A swap stands only while setup keeps 15 ps (or what it had, if less), hold keeps what it had,
+# and no new slew, capacitance or fanout violation appears, at both corners. Sign-off read
+# setup 5 ps better than this stage on run R04, so 15 ps here leaves about 20 ps there.
+set setup_floor [expr {min($setup_start, 15.0)}]
+set hold_floor $hold_start
+set batch_size 1500
+set slack_needed 20.0
+
+# Collect the candidates: logic cells in LVT or SLVT, clock cells left alone
 set candidates {}
 set clock_cells 0
 foreach inst [logic_cells] {
-  set vt [flavour $inst]
-  if {$vt ni {L SL}} continue
+  if {[flavour $inst] ni {L SL}} continue
   if {[is_clock_cell $inst]} {
     incr clock_cells
     continue
   }
-  set rvt [twin $inst R]
-  if {$rvt eq ""} continue
   lappend candidates $inst
 }
 puts "recover: [llength $candidates] candidates, $clock_cells clock cells left alone"
 
-# Swap in batches, most slack first, and undo what breaks the guard band
-set tried [dict create]
-set round 0
-while {$share < $rvt_aim} {
-  incr round
-  set ranked {}
-  foreach inst $candidates {
-    if {[dict exists $tried $inst] || [flavour $inst] eq "R"} continue
-    set slack [cell_slack $inst]
-    if {$slack < [dict get $slack_needed [flavour $inst]]} continue
-    lappend ranked [list $slack $inst]
-  }
-  if {![llength $ranked]} {
-    puts "recover: no candidate has the slack for a swap"
-    break
-  }
-  set batch {}
-  foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 $batch_size-1] {
-    set inst [lindex $pair 1]
-    dict set tried $inst [$inst getMaster]
-    $inst swapMaster [twin $inst R]
-    lappend batch $inst
-  }
+# Return whether the design keeps the guard band
+proc guard_kept {} {
   lassign [worst_slacks] setup hold
-  set undone 0
-  while {$setup < $setup_floor || $hold < $hold_floor} {
-    set failing {}
-    foreach inst $batch {
-      if {[flavour $inst] ne "R"} continue
-      if {[cell_slack $inst] < $setup_floor} { lappend failing $inst }
-    }
-    if {![llength $failing]} {
-      foreach inst $batch { $inst swapMaster [dict get $tried $inst] }
-      set undone [llength $batch]
-      lassign [worst_slacks] setup hold
-      break
-    }
-    foreach inst $failing { $inst swapMaster [dict get $tried $inst] }
-    incr undone [llength $failing]
-    lassign [worst_slacks] setup hold
-  }
-  set share [report_mix "round $round"]
-  puts [format "recover: round %d, %d swapped, %d undone, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $round [llength $batch] $undone $setup $hold]
+  expr {$setup >= $::setup_floor && $hold >= $::hold_floor && [limit_violations] <= $::limits_start}
 }
 
-# Reports
+# Swap a group of cells to another flavour and keep what the guard band allows
+# The cells on failing paths and the drivers of new limit violations go back first. If the
+# guard band still breaks, a cell of the group slowed a path that runs beside it (through its
+# driver into another load), so the group goes back and each half is tried alone.
+proc swap_group {cells to} {
+  set original [dict create]
+  foreach inst $cells {
+    dict set original $inst [$inst getMaster]
+    $inst swapMaster [twin $inst $to]
+  }
+  if {[guard_kept]} { return [llength $cells] }
+  lassign [worst_slacks] setup hold
+  set failing {}
+  if {$setup < $::setup_floor} {
+    foreach inst $cells {
+      if {[cell_slack $inst] < $::setup_floor} { lappend failing $inst }
+    }
+  }
+  if {[limit_violations] > $::limits_start} {
+    set offenders [limit_offenders]
+    foreach inst $cells {
+      if {[$inst getName] in $offenders} { lappend failing $inst }
+    }
+  }
+  foreach inst [lsort -unique $failing] {
+    $inst swapMaster [dict get $original $inst]
+    dict unset original $inst
+  }
+  if {[guard_kept]} { return [dict size $original] }
+  dict for {inst master} $original { $inst swapMaster $master }
+  set kept [dict keys $original]
+  if {[llength $kept] < 2} { return 0 }
+  set half [expr {[llength $kept] / 2}]
+  expr {[swap_group [lrange $kept 0 $half-1] $to] + [swap_group [lrange $kept $half end] $to]}
+}
+
+# Swap in two passes: SLVT to LVT, then every LVT cell to RVT
+# SLVT leaks far more than LVT and loses less speed to it, so its cells take the slack first.
+# Each pass swaps the cells with the most slack first, a batch at a time, and tries each cell
+# once.
+foreach {from to} {SL L L R} {
+  set tried [dict create]
+  set round 0
+  while 1 {
+    set ranked {}
+    foreach inst $candidates {
+      if {[dict exists $tried $inst] || [flavour $inst] ne $from || [twin $inst $to] eq ""} continue
+      set slack [cell_slack $inst]
+      if {$slack < $slack_needed} continue
+      lappend ranked [list $slack $inst]
+    }
+    if {![llength $ranked]} break
+    incr round
+    set batch {}
+    foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 $batch_size-1] {
+      dict set tried [lindex $pair 1] 1
+      lappend batch [lindex $pair 1]
+    }
+    set kept [swap_group $batch $to]
+    lassign [worst_slacks] setup hold
+    puts [format "recover: %s to %s round %d, %d tried, %d kept, setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" \
+      $from $to $round [llength $batch] $kept $setup $hold [limit_violations]]
+  }
+  report_mix "after $from to $to"
+}
+
+# End figures
+foreach corner {slow fast} {
+  puts [format "recover: leakage at the %s corner %.3f mW, was %.3f mW" $corner [leakage_mw $corner] \
+    [dict get $leakage_start $corner]]
+}
 report_stage_timing 5_3_recover
 report_mix after
 write_stage 5_3_recover
