@@ -124,8 +124,9 @@ puts [format "recover: leakage %.3f mW slow, %.3f mW fast before" \
 
 # Guard band
 # A swap stands only while setup keeps 15 ps (or what it had, if less), hold keeps what it had,
-# and no new slew, capacitance or fanout violation appears, at both corners. Sign-off read
-# setup 5 ps better than this stage on run R04, so 15 ps here leaves about 20 ps there.
+# and no new slew, capacitance or fanout violation appears, at both corners. The 15 ps cover
+# the gap to sign-off's own extraction, which read the worst path 1.5 ps worse than this stage
+# in run R05.
 set setup_floor [expr {min($setup_start, 15.0)}]
 set hold_floor $hold_start
 set batch_size 1500
