@@ -107,9 +107,11 @@ vt-report: $(FLOW_DIR)/6_final.odb
 	python3 scripts/vt_mix.py $(FLOW_DIR)/6_final.v --max-slvt 32 --min-rvt 35 | tee $(BUILD)/handoff/$(TOP).vt_mix.txt \
 	  || status=1; exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: finish picture handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clocks || status=1; \
 	$(MAKE) --no-print-directory vt-report || status=1; \
 	python3 scripts/utilization.py $(FLOW_DIR)/2_2_scan_swap.def --target 54 $(addprefix --lef ,$(LEFS)) || status=1; \
