@@ -74,7 +74,7 @@ Clock        Pin          Period         Latency inside the block
 ===========  ===========  =============  ==============================================
 ``npu_clk``  north,       943 ps (shift  insertion delay 310.6 ps and skew 51.1 ps at
              centre, M5   10 ns)         the slow corner, the nine macros included,
-                                         in run R04 (target 300 ps and 60 ps, limit
+                                         in run R05 (target 300 ps and 60 ps, limit
                                          350 ps and 80 ps)
 ``hclk``     north,       2.5 ns (shift  no target beyond the AHB port budgets
              centre, M5   10 ns)
@@ -182,12 +182,12 @@ accesses get ERROR.
 Measured and not measured
 =========================
 
-Run R04 measured what the sign-off command checks on the routed block: timing
-in both modes at every corner with extracted parasitics (setup +22.2 ps, hold
-+4.7 ps), the port budgets, a static IR drop of 1.56% per rail, 51.8 mW at the
-workload activity (1.25 mW of leakage), DRC, LVS, equivalence and crossings.
-The final netlist holds 75.8% RVT and 8.1% SLVT, and utilization after routing
-is 57.2%.
+Run R05 measured what the sign-off command checks on the routed block: timing
+in both modes at every corner with extracted parasitics (setup +13.6 ps, hold
++5.8 ps), the port budgets, a static IR drop of 1.56% per rail, 51.7 mW at the
+workload activity (1.21 mW of leakage, 1.16 mW of it in the macros), DRC, LVS,
+equivalence and crossings. The final netlist holds 84.5% RVT and 3.8% SLVT,
+and utilization after routing is 57.2%.
 
 These have not been measured:
 

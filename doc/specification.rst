@@ -530,7 +530,7 @@ layout from the clock tree on, and a miss stands in signoff/pending with its
 figure. The hclk tree has no insertion target beyond the AHB port budgets.
 
 The first routed run (R02) measured an npu_clk insertion delay of about 301 ps
-and a skew of about 36 ps with the macros included. In run R04, after the clock
+and a skew of about 36 ps with the macros included. In runs R04 and R05, after the clock
 gates were split into clusters of at most 16 sinks within 30 um for clock slew,
 the insertion delay is 310.6 ps and the skew 51.1 ps: 11 ps over the insertion
 target and 39 ps inside its limit, and 9 ps under the skew target.
@@ -545,19 +545,29 @@ trial synthesis, and it sets the RVT ceiling. Logic outside those paths is
 mapped to RVT from synthesis on, rather than left to a late swap. SLVT is used
 only where repair needs it, up to 32% of the cells at every stage.
 
-A last stage on the routed database swaps cells with slack to RVT and leaves
-the clock cells alone. It aims at 40% RVT, so that the floor of 35% on the
-signed-off netlist survives the fixes that follow. If the ceiling comes out
-under about 45%, the accumulate loop is shortened in the RTL (for example with
-carry-save accumulators resolved in the requantizer). The project's own script
-measures the Vt mix at every stage.
+A last stage on the routed database recovers leakage, and leaves the clock cells
+alone. It first swaps SLVT cells to LVT, because SLVT leaks the most and loses
+the least speed in that step, and then swaps LVT cells to RVT, taking the cells
+with the most slack first. A swap stands only while the setup slack at the slow
+corner stays at 15 ps or more, hold keeps its slack, and no slew, capacitance or
+fanout limit breaks at either corner. A group of swaps that breaks one of these
+is halved and tried again, because a swapped cell can slow a path that only
+passes its driver. If the RVT ceiling came out under about 45%, the accumulate
+loop would be shortened in the RTL (for example with carry-save accumulators
+resolved in the requantizer). The project's own script measures the Vt mix at
+every stage.
 
-The measured mix is far above the 45% at which that change is due. The first trial synthesis mapped
-80.2% of the cells to RVT, 19.8% to LVT and none to SLVT, and the first placed
-run has 74.4% RVT and 7.6% SLVT, so the accumulate loop needs no carry-save
-change. In run R04 no stage has more than 10.0% SLVT (the most, after the clock
-tree), and the final netlist has 75.8% RVT, 16.1% LVT and 8.1% SLVT, so the
-leakage recovery stage swaps nothing.
+The measured mix is far above the 45% at which that change is due. The first
+trial synthesis mapped 80.2% of the cells to RVT, 19.8% to LVT and none to
+SLVT, and the first placed run has 74.4% RVT and 7.6% SLVT, so the accumulate
+loop needs no carry-save change. In run R05 no stage has more than 10.0% SLVT
+(the most, after the clock tree). The leakage recovery stage takes the routed
+layout from 75.8% RVT, 16.1% LVT and 8.1% SLVT to 84.5%, 11.8% and 3.8%, and
+the setup slack of the stage from 17.4 to 15.1 ps. The cells' own leakage falls
+from 0.47 to 0.32 mW at the slow corner, and is 0.048 mW at the typical corner
+in the sign-off power figure. The nine macros' 1.16 mW of leakage is fixed by
+their views, so the block's leakage at the slow corner falls from 1.63 to
+1.48 mW.
 
 Timing plan
 ===========
@@ -576,10 +586,10 @@ and hold also at the fast corner. The setup uncertainty is 28 ps on npu_clk and
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within 5% of the period (47 ps) before routing starts.
 The first placed run met this with a WNS of +26.0 ps and a TNS of 0 at the slow
-corner, with ideal clocks (R01). In run R04 the sign-off command measured a
-worst setup slack of +22.2 ps at the slow corner and a worst hold slack of
-+4.7 ps at the fast corner, with extracted parasitics, in both modes, and held
-every port budget to the limits.
+corner, with ideal clocks (R01). In run R05, after leakage recovery, the
+sign-off command measured a worst setup slack of +13.6 ps at the slow corner
+and a worst hold slack of +5.8 ps at the fast corner, with extracted
+parasitics, in both modes, and held every port budget to the limits.
 
 The ports are budgeted against the clock of their interface, and the external
 delay is the same in both directions. The table gives what is left inside the
