@@ -67,6 +67,7 @@
       "+test=npu_reset +seed=7",
       "+test=hclk_reset +seed=8",
       "+test=reset_ack +seed=9",
+      "+test=scan_exit +seed=12",
       "+test=random +seed=10",
       "+test=random +seed=11"
     ]

@@ -55,7 +55,10 @@ The budget is the external delay at the port, for inputs and outputs alike. In
 shift mode every port has 40% of its clock period. ``scan_in[7]`` feeds the
 hclk flops at the head of chain 7, and ``scan_in[6:0]`` feed npu_clk flops.
 The chains exist in the netlist after stitching. In the RTL, ``scan_in`` is not
-read and ``scan_out`` is 0. ``hburst``, ``hprot`` and ``hmastlock`` are not
+read and ``scan_out`` is 0. A shift leaves every flop on a chain with arbitrary
+contents, but the SRAMs keep their words, because their chip enables are held
+low while ``scan_en`` is high. Both resets must be applied after a shift and
+before function mode, and the weights and parameters need not be loaded again. ``hburst``, ``hprot`` and ``hmastlock`` are not
 ports.
 
 Activation stream

@@ -665,10 +665,13 @@ Run                             Checks
 ``+test=reset_ack +seed=9``     case S2 of Design review in 96 variants, in which the pending write
                                 must get ERROR and not be performed, and the next write must get
                                 OKAY and be performed
+``+test=scan_exit +seed=12``    400 shift cycles in scan mode with random data on every chain,
+                                then both resets: reset values, weights and parameters read back
+                                unchanged, mini case bit-exact
 ``+test=random``, seeds 10, 11  random case order, gaps, holds, tlast errors, AHB gaps
 ==============================  ==================================================================
 
-All 11 runs pass on the RTL, in about 10 s together with the two-state
+All 12 runs pass on the RTL, in about 13 s together with the two-state
 simulator, and the same runs pass in the four-state simulator. The workload
 run gives ``dense_row_cycles`` 2,049 and ``sparse_row_cycles`` 1,025, and the
 small run a small8 row interval of 544 cycles.
@@ -676,8 +679,10 @@ small run a small8 row interval of 544 cycles.
 The sign-off command runs the testbench on the RTL and on the netlists, runs
 the mutants, and measures coverage. The project writes no copy or wrapper of
 these checks. 29 of 30 mutants over all modules and 19 of 20 in the control
-logic are killed. Coverage is 100% of lines (970 of 970) and
-98.7% of branches (386 of 391). These are the two surviving mutants, and
+logic are killed. Coverage is 100% of lines (970 of 970) and of branches
+(391 of 391). The scan_exit run reaches the hold branches of the clock-gated
+registers, whose gates open in function mode only on reset, layer start or the
+register's own condition. These are the two surviving mutants, and
 neither changes anything that Vetchling-DSC interface defines at the ports, so
 no test at the ports can kill them.
 

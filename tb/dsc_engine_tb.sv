@@ -2312,6 +2312,48 @@ module dsc_engine_tb;
     run_mini("after scan mode");
   endtask
 
+  // A scan shift scrambles every flop on the chains and leaves the SRAMs alone, and both resets
+  // bring the engine back
+  task automatic test_scan_exit();
+    read_case("mini");
+    load_case(1'b0, 0);
+    run_mini("before the scan shift");
+
+    // Shift with both clocks running, the buses idle and random data on every chain
+    checks_on = 1'b0;
+    @(negedge npu_clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (400) @(posedge npu_clk);
+    @(negedge npu_clk);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    note("400 shift cycles with random scan data");
+
+    // Apply both resets
+    @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b0;
+    pulse_delay = 0.0;
+    pulse_width = 20.0;
+    ->pulse_event;
+    wait (npu_rst_n === 1'b0);
+    wait (npu_rst_n === 1'b1);
+    @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+    repeat (8) @(posedge npu_clk);
+    checks_on = 1'b1;
+    after_engine_reset("after the scan shift");
+
+    // Check that the SRAMs kept their words and that a layer runs bit-exact
+    list_weight_words(1'b0);
+    check_weights("weights after the scan shift");
+    list_param_words(1'b0);
+    check_params("parameters after the scan shift");
+    run_mini("after the scan shift and both resets");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Bus reset tests
   // ---------------------------------------------------------------------------
@@ -2759,6 +2801,14 @@ module dsc_engine_tb;
     end
   end
 
+  initial begin : run_scan_exit
+    wait (tests_go);
+    if (test_name == "scan_exit") begin
+      test_scan_exit();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_random
     wait (tests_go);
     if (test_name == "random") begin
@@ -2768,7 +2818,7 @@ module dsc_engine_tb;
   end
 
   function automatic bit known_test(input string name);
-    return name inside {"workload", "stride2", "small", "sparse", "backpressure", "ahb", "npu_reset", "hclk_reset", "reset_ack", "random"};
+    return name inside {"workload", "stride2", "small", "sparse", "backpressure", "ahb", "npu_reset", "hclk_reset", "reset_ack", "scan_exit", "random"};
   endfunction
 
   initial begin : main
