@@ -57,9 +57,9 @@ R5   The cell area is low by 15 to 30%. The  moderate  The outline is sized from
                                                        cross the macros above M4.
 R6   40% RVT may be the ceiling rather than  moderate  The Vt share is derived per unit at     scripts/vt_mix.py (80.2% RVT
      a margin. The accumulate loop (about              trial synthesis, other logic is mapped  in the first trial synthesis,
-     830 ps placed at LVT) with its read               to RVT from synthesis on, and the       74.4% in the first placed run)
-     trees and adders is 25,000 to 30,000              clock cells stay out of the swap.
-     cells that can never be RVT.                      Carry-save accumulators follow if the
+     830 ps placed at LVT) with its read               to RVT from synthesis on, and the       74.4% in the first placed run,
+     trees and adders is 25,000 to 30,000              clock cells stay out of the swap.       84.5% in the final netlist of
+     cells that can never be RVT.                      Carry-save accumulators follow if the   run R05)
                                                        ceiling is under 45%, which it is not.
 R7   P above 8 halves the pointwise rate on  moderate  P is fixed at 8 (see B3), and both      ``+test=workload`` (2,049 and
      very sparse rows. At P = 12, pass rows            row-time limits hold there.             1,025 cycles)
