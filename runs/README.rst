@@ -14,13 +14,16 @@ R02   efadd62     detailed route (trial)  +22.1 ps     0         +7.3 ps    0   
 R03   1354214*    GDS, whole sign-off     +30.5 ps     0         +7.9 ps    0         14        59.2k  57.2%
 R04   320963a     GDS, whole sign-off     +22.2 ps     0         +4.7 ps    0         0         59.4k  57.2%
 R05   7f61e88     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
+R06   144f9da     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
 R02 ran the back-end stages by hand on the R01 placement. R03's layout came from make at commit
 1354214 with the flow edits that commit 9574c68 later took in (marked with a star), before the
 port buffers and the M7 straps. R04 gave the first SIGNOFF PASS. R05 rebuilt the layout with a
-leakage recovery stage that swaps every cell with the slack for it, and passed again.
+leakage recovery stage that swaps every cell with the slack for it, and passed again. R06 rebuilt
+R05's layout from a fresh clone with ``make signoff`` and gave the same figures, which are now
+in ``runs/signoff.csv``.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
-``r04_second_signoff.rst`` and ``r05_leakage_recovery.rst``.
+``r04_second_signoff.rst``, ``r05_leakage_recovery.rst`` and ``r06_clean_rebuild.rst``.

@@ -6,11 +6,11 @@ dsc_engine,core_area_um2,27032
 dsc_engine,die_area_um2,28483.5
 dsc_engine,excepted_endpoints,1608
 dsc_engine,exceptions,12
-dsc_engine,hold_slack_ns,0.004741
+dsc_engine,hold_slack_ns,0.005833
 dsc_engine,max_delays_ns,0.943
 dsc_engine,period_ns,0.943
-dsc_engine,power_mw,51.7994
-dsc_engine,setup_slack_ns,0.02219
+dsc_engine,power_mw,51.7106
+dsc_engine,setup_slack_ns,0.013562
 dsc_engine,synth_cells,50879
 dsc_engine,timed_endpoints,67173
 dsc_engine,wire_length_um,359245
