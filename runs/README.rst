@@ -15,6 +15,7 @@ R03   1354214*    GDS, whole sign-off     +30.5 ps     0         +7.9 ps    0   
 R04   320963a     GDS, whole sign-off     +22.2 ps     0         +4.7 ps    0         0         59.4k  57.2%
 R05   7f61e88     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R06   144f9da     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
+R07   91c9e43     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -23,7 +24,9 @@ R02 ran the back-end stages by hand on the R01 placement. R03's layout came from
 port buffers and the M7 straps. R04 gave the first SIGNOFF PASS. R05 rebuilt the layout with a
 leakage recovery stage that swaps every cell with the slack for it, and passed again. R06 rebuilt
 R05's layout from a fresh clone with ``make signoff`` and gave the same figures, which are now
-in ``runs/signoff.csv``.
+in ``runs/signoff.csv``. R07 is the same rebuild of the final commit, whose bench has the
+scan_exit run.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
-``r04_second_signoff.rst``, ``r05_leakage_recovery.rst`` and ``r06_clean_rebuild.rst``.
+``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst`` and
+``r07_final_signoff.rst``.
