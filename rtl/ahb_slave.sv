@@ -251,8 +251,9 @@ module ahb_slave (
     @(posedge hclk) disable iff (!hresetn) $rose(host_req) |-> $past(~ack_sync);
   endproperty
 
+  // A request falls on its acknowledge, or where both resets clear it
   property request_ends_with_ack;
-    @(posedge hclk) disable iff (!hresetn) $fell(host_req) |-> $past(ack_sync);
+    @(posedge hclk) disable iff (!hresetn) $fell(host_req) |-> $past(ack_sync) | $past(~hresetn);
   endproperty
 
   property request_held_off;
