@@ -97,11 +97,11 @@ S2   After a short npu reset, the next       serious   The slave never lowers ``
      dropped request. A write raises                   after every fall of ``req`` the next    pending write gets ERROR and
      ``req`` at 0 ns, the npu side is in               request waits at least 4 hclk cycles    is not performed and the next
      reset from 1.0 ns to 7.30 ns, and the             and until the synchronized ``ack`` is   write gets OKAY and is
-     hclk side answers ERROR and drops                 low.                                    performed)
-     ``req`` at 7.5 ns. The npu side still
-     sees ``req`` and raises an ERROR
-     ``ack`` from 8.24 ns to 10.13 ns. The
-     next write raises ``req`` at 12.5 ns
+     hclk side answers ERROR and drops                 low.                                    performed, and 72 variants of
+     ``req`` at 7.5 ns. The npu side still                                                     both resets over a pending
+     sees ``req`` and raises an ERROR                                                          write). The hold-off is shown
+     ``ack`` from 8.24 ns to 10.13 ns. The                                                     only by the slave's assertion
+     next write raises ``req`` at 12.5 ns                                                      ``request_held_off``
      and takes that ``ack`` at 15 ns, so
      the master gets ERROR while the write
      is performed.
@@ -110,7 +110,9 @@ S3   The input row count of a layer was not  serious   A layer takes stride x R 
      needs 17 input rows, but a tile buffer            2, and no beat is accepted while idle   ``+test=random +seed=10`` and
      sends 18. The extra row became row 0              or after the layer's last input beat.   ``+seed=11`` (random order),
      of the next layer, and every result of                                                    ``+test=ahb +seed=6`` (no beat
-     that layer was silently wrong.                                                            taken while idle)
+     that layer was silently wrong.                                                            taken while idle),
+                                                                                               ``+test=stride2`` (no beat
+                                                                                               taken after the layer's last)
 S4   A write to LAYER or a start while a     moderate  Both get ERROR and change nothing.      ``+test=ahb +seed=6`` (every
      layer runs had no defined outcome. A              Busy lasts until the last result beat   ERROR case while busy, results
      sequencer reading LAYER directly would            is accepted.                            checked)

@@ -639,7 +639,9 @@ Run                             Checks
                                 Prints ``dense_row_cycles`` and ``sparse_row_cycles``, the worst
                                 interval between last beats of consecutive rows over rows 2 to 5
                                 and 10 to 15, and fails above 2,100 or 1,100.
-``+test=stride2``               stride2 case (8 rows, discarded last row and column)
+``+test=stride2``               stride2 case (8 rows, discarded last row and column) twice, the
+                                second layer's beats offered from the cycle after the first
+                                layer's last beat and none taken before its start
 ``+test=small``                 small8 then small16 (drain-bound). Fails if a small8 row interval
                                 exceeds 580 cycles, 10% over the estimate.
 ``+test=sparse``                sparse then zero cases (every residue mod 4, all-zero channels and
@@ -664,7 +666,9 @@ Run                             Checks
                                 at all, 20 cases of ``hresetn`` just after an npu reset
 ``+test=reset_ack +seed=9``     case S2 of Design review in 96 variants, in which the pending write
                                 must get ERROR and not be performed, and the next write must get
-                                OKAY and be performed
+                                OKAY and be performed. Then 72 variants of both resets over a
+                                pending write, in which the next write's answer must match
+                                whether it was performed
 ``+test=scan_exit +seed=12``    400 shift cycles in scan mode with random data on every chain,
                                 then both resets: reset values, weights and parameters read back
                                 unchanged, mini case bit-exact
@@ -691,6 +695,26 @@ no test at the ports can kill them.
 * ``ctrl_regs`` with ``op_error`` loaded one cycle early. This moves by one
   cycle the npu_clk cycle in which busy is sampled for a refusal, which the
   interface leaves open.
+
+The sign-off configuration also plants four faults in a copy of the project,
+each taking back the fix of a design review finding, and the bench must catch
+each one.
+
+=========================  =========  ==============================================
+Fault                      Finding    Caught by
+=========================  =========  ==============================================
+no_snapshot_interlock      R1         an assertion of ``pw_unit`` in the small run
+no_holdoff                 S2         the slave's assertion ``request_held_off``
+beat_after_layer_end       S3         the stride2 run (a beat taken beyond the
+                                      started layers)
+layer_while_busy           S4         the ahb run
+=========================  =========  ==============================================
+
+The S2 hold-off is shown only by its assertion. With the hold-off and the
+assertion both removed, every run still passes, including the sweep of both
+resets over a pending write. After both resets a new request cannot rise for
+about four hclk cycles (its address and data phases and the synchronized npu
+reset state), so no tested timing lets a late refusal reach it.
 
 The project's own scripts cover the rest.
 
@@ -766,3 +790,9 @@ The RTL and the outline are frozen from the commit whose message begins
 gave 53.7% utilization on the scan netlist against the 54% start. A later
 change to the RTL needs a reason from a report, a review or a failing test,
 written in its commit and its run record, and gets the same review as the plan.
+
+One change followed the freeze. The handshake assertion ``request_ends_with_ack``
+in ``ahb_slave`` now also allows ``req`` to fall at an edge after both resets
+cleared it. The reset_ack run's sweep of both resets over a pending write
+failed on the assertion alone, with every answer correct at the ports. The
+assertion is not synthesized, so the netlist is unchanged (run R08).

@@ -338,7 +338,7 @@ module dsc_engine_tb;
       taken = checks_on && sampled_valid && sampled_ready;
       if (taken) begin
         if (act_rd >= act_limit)
-          fail($sformatf("activation beat %0d was accepted while the engine was idle (no layer started for it)", act_rd));
+          fail($sformatf("activation beat %0d was accepted beyond the input beats of the started layers", act_rd));
         act_rd++;
         act_last_cycle = npu_cycle;
       end else if (checks_on && sampled_valid && act_rd >= act_limit) begin
@@ -1583,8 +1583,21 @@ module dsc_engine_tb;
     if (sparse > 1100) fail($sformatf("sparse row interval %0d cycles exceeds 1100", sparse));
   endtask
 
+  // The second layer's beats wait on the stream from the cycle after the first layer's last beat,
+  // and none may be taken before the second layer starts
   task automatic test_stride2();
-    run_case("stride2", 1'b0, 400.0);
+    int first;
+    int second;
+    read_case("stride2");
+    first = queue_case(-1, -1);
+    load_case(1'b0, 0);
+    write_layer(c_layer[0]);
+    start_layer(first);
+    second = queue_case(-1, -1);
+    finish_layer(first, 400.0);
+    write_layer(c_layer[0]);
+    start_layer(second);
+    finish_layer(second, 400.0);
   endtask
 
   // The specification estimates a drain-bound pass at about 66 cycles (a drain of 64 and the turnover),
@@ -2655,6 +2668,59 @@ module dsc_engine_tb;
     end
     note($sformatf("%0d short resets over a pending write: the next write got OKAY and was performed %0d times, ERROR and not performed %0d times",
                    iter, okay_count, error_count));
+
+    // Both resets over a pending write. The request is cleared while the npu side may still
+    // refuse it, and the next write, in the first cycles after hresetn, must get its own answer.
+    okay_count = 0;
+    error_count = 0;
+    for (int width = 0; width < 2; width++) begin
+      for (int delay = 2; delay <= 4; delay++) begin
+        for (int step = 0; step < 12; step++) begin
+          word = 192 + iter % 64;
+          write_ok(A_LAYER, 32'h0004_0022, "LAYER before both resets");
+          init_weight_word(word, {rand32(), rand32(), rand32(), rand32()});
+          prior = sh_weight[word];
+          for (int lane = 0; lane < 3; lane++) write_ok(weight_addr(word, lane), 32'hBD00_0000 + 16 * iter + lane, "staging");
+          wait_hclk_phase(longint'(step) * npu_period_ps / 12, 2 * HCLK_PS);
+          pulse_delay = 0.2 * step;
+          pulse_width = (width == 0) ? 0.8 : 1.2;
+          ->pulse_event;
+          layer_value = 32'h0000_0011 | ((1 + iter % 16) << 16);
+          xclear();
+          void'(xwr(weight_addr(word, 3), 32'hBD00_0003 + 16 * iter));
+          void'(xwr(A_LAYER, layer_value));
+          void'(xrd(A_LAYER));
+          hrst_xfer = 0;
+          hrst_delay = delay;
+          hrst_len = 1;
+          ahb_batch();
+          for (int j = 0; j < 3; j++) begin
+            err[j] = x_err[j];
+            data[j] = x_rdata[j];
+          end
+          wait (npu_rst_n === 1'b1);
+          wait_engine_ready("after both resets over a pending write");
+          read_value(A_LAYER, value, "LAYER after both resets");
+          if (!x_abort[1]) begin
+            if (err[1]) error_count++;
+            else okay_count++;
+            if (!err[1] && value !== (layer_value & LAYER_MASK))
+              fail($sformatf("iteration %0d: write after both resets got OKAY but LAYER is %h, expected %h", iter, value,
+                             layer_value & LAYER_MASK));
+            if (err[1] && value === (layer_value & LAYER_MASK))
+              fail($sformatf("iteration %0d: write after both resets got ERROR but LAYER is %h (the write was performed)",
+                             iter, value));
+            if (!x_abort[2] && !err[2] && data[2] !== value)
+              fail($sformatf("iteration %0d: LAYER read after both resets returned %h, later %h", iter, data[2], value));
+          end
+          if (!x_abort[0] && err[0]) expect_weight_word(word, prior, $sformatf("iteration %0d: word of the write that got ERROR", iter));
+          sh_weight_known[word] = 1'b0;
+          iter++;
+        end
+      end
+    end
+    note($sformatf("both resets over a pending write: the next write got OKAY %0d times and ERROR %0d times, each matching LAYER",
+                   okay_count, error_count));
   endtask
 
   // ---------------------------------------------------------------------------
