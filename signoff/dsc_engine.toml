@@ -73,3 +73,22 @@ from = ["npu_rst_n"]
 to = ["u_reset_sync.release_chain"]
 modes = ["func"]
 reason = "npu_rst_n asserts the synchronizer's two asynchronous-clear flops at once and is released through them"
+
+# Faults
+# Each patch takes back the fix of a design review finding, and the bench must catch it. The
+# S2 hold-off is caught by the slave's own assertion, since no port-level check shows it.
+[[fault]]
+patch = "tests/faults/no_snapshot_interlock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_holdoff.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/beat_after_layer_end.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/layer_while_busy.patch"
+fails = "bench"
