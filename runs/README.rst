@@ -16,6 +16,7 @@ R04   320963a     GDS, whole sign-off     +22.2 ps     0         +4.7 ps    0   
 R05   7f61e88     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R06   144f9da     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R07   91c9e43     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
+R08   cf4cfe2     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -24,9 +25,9 @@ R02 ran the back-end stages by hand on the R01 placement. R03's layout came from
 port buffers and the M7 straps. R04 gave the first SIGNOFF PASS. R05 rebuilt the layout with a
 leakage recovery stage that swaps every cell with the slack for it, and passed again. R06 rebuilt
 R05's layout from a fresh clone with ``make signoff`` and gave the same figures, which are now
-in ``runs/signoff.csv``. R07 is the same rebuild of the final commit, whose bench has the
-scan_exit run.
+in ``runs/signoff.csv``. R07 is the same rebuild at the commit that added the scan_exit run,
+and R08 at the commit that added the planted faults and the bench's new checks.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
-``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst`` and
-``r07_final_signoff.rst``.
+``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
+``r07_final_signoff.rst`` and ``r08_faults_signoff.rst``.
