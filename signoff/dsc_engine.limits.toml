@@ -81,3 +81,8 @@ max = 2100
 [[goal]]
 figure = "bench_sparse_row_cycles"
 max = 1100
+
+# Outline fixed at RTL freeze: die 191.808 x 148.500 um, sized for 54% utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 28484
