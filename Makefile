@@ -100,12 +100,11 @@ SIGNOFF_OUT = $(BUILD)/signoff/dsc_engine
 VT_STAGES = 3_place 4_cts 5_route 6_final
 .PHONY: signoff vt-report
 vt-report: $(FLOW_DIR)/6_final.odb
-	@mkdir -p $(BUILD)/handoff
 	@status=0; for stage in $(VT_STAGES); do \
 	  echo "== Vt mix at $$stage"; python3 scripts/vt_mix.py $(FLOW_DIR)/$$stage.def --max-slvt 32 || status=1; \
 	done; \
-	python3 scripts/vt_mix.py $(FLOW_DIR)/6_final.v --max-slvt 32 --min-rvt 35 | tee $(BUILD)/handoff/$(TOP).vt_mix.txt \
-	  || status=1; exit $$status
+	echo "== Vt mix of the final netlist"; $(MAKE) --no-print-directory $(HANDOFF_DIR)/$(TOP).vt_mix.txt || status=1; \
+	cat $(HANDOFF_DIR)/$(TOP).vt_mix.txt || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -118,5 +117,6 @@ signoff: finish picture handoff
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status

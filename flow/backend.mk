@@ -60,7 +60,7 @@ clocks:
 	fi; exit $$status
 
 # Hand-off views
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/dsc_engine,.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/dsc_engine,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc .vt_mix.txt)
 handoff: $(HANDOFF_VIEWS)
 	@python3 scripts/clock_report.py $(FLOW_DIR)/6_final.clock.rpt
 	@echo "handoff: $(HANDOFF_VIEWS)"
@@ -75,9 +75,23 @@ $(HANDOFF_DIR)/dsc_engine.v: $(FLOW_DIR)/6_final.v
 $(HANDOFF_DIR)/dsc_engine.spef: $(FLOW_DIR)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/dsc_engine.sdc: $(SDC)
+
+# Vt mix of the final netlist, held to the specification's SLVT ceiling and RVT floor
+$(HANDOFF_DIR)/dsc_engine.vt_mix.txt: $(FLOW_DIR)/6_final.v scripts/vt_mix.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/vt_mix.py $< --max-slvt 32 --min-rvt 35 > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# Constraints of each mode that stand alone, with the port budgets resolved on the final layout.
+# They are resolved in OpenROAD, which reads the DEF, as flow/handoff_sdc.tcl explains.
+HANDOFF_SDC_RUN = PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+  openroad -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl
+$(eval $(call hash_stamp,handoff_sdc,flow/handoff_sdc.tcl constraints/dsc_engine_func.sdc constraints/dsc_engine_shift.sdc \
+  $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef))
+$(HANDOFF_DIR)/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_shift.sdc &: $(STAMP_DIR)/handoff_sdc.sha
+	@mkdir -p $(@D)
+	$(HANDOFF_SDC_RUN) > $(HANDOFF_DIR)/dsc_engine_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/dsc_engine_sdc.log; exit 1; }
+	@grep '^handoff_sdc: ' $(HANDOFF_DIR)/dsc_engine_sdc.log
 
 # The views are timed without the inputs' driving cell, which a top would count twice
 $(HANDOFF_DIR)/dsc_engine.views.sdc: $(SDC)
@@ -88,7 +102,8 @@ $(HANDOFF_DIR)/dsc_engine.lef: $(STAMP_DIR)/handoff_lef.sha
 	@mkdir -p $(@D)
 	HANDOFF_VIEW=lef $(HANDOFF_RUN) > $(HANDOFF_DIR)/dsc_engine.lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/dsc_engine.lef.log; rm -f $@; exit 1; }
+	@grep '^handoff: ' $(HANDOFF_DIR)/dsc_engine.lef.log
 $(eval $(call hash_stamp,handoff_lib,flow/handoff.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(SDC)))
-$(HANDOFF_DIR)/dsc_engine_%.lib: $(STAMP_DIR)/handoff_lib.sha $(HANDOFF_DIR)/dsc_engine.views.sdc
+$(HANDOFF_DIR)/dsc_engine_slow.lib $(HANDOFF_DIR)/dsc_engine_fast.lib: $(HANDOFF_DIR)/dsc_engine_%.lib: $(STAMP_DIR)/handoff_lib.sha $(HANDOFF_DIR)/dsc_engine.views.sdc
 	HANDOFF_VIEW=lib HANDOFF_CORNER=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/dsc_engine_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/dsc_engine_$*.log; rm -f $@; exit 1; }

@@ -6,7 +6,7 @@ XCHECK_NETLIST ?= build/syn/dsc_engine.syn.v
 CHECKS_DIR ?= build/checks
 SCAN_SELFTEST_CHAIN ?= 3
 
-.PHONY: scan-check scan-check-selftest xcheck xcheck-selftest
+.PHONY: scan-check scan-check-selftest xcheck xcheck-selftest handoff-check handoff-check-selftest
 
 # Trace every chain of the stitched netlist and shift patterns through it
 scan-check: $(SCAN_NETLIST)
@@ -27,3 +27,22 @@ xcheck: $(XCHECK_NETLIST)
 xcheck-selftest: $(XCHECK_NETLIST)
 	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck \
 	  --self-test
+
+# Read each delivered SDC alone on the delivered netlist and SPEF, then place, supply, route and
+# time a top-level harness from the abstract and the timing views, against the flat timing
+HANDOFF_TIMER = env $(PNR_RUN)
+handoff-check: handoff
+	$(PYTHON) scripts/handoff_sdc_check.py $(HANDOFF_DIR)/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_shift.sdc \
+	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
+	  --work $(CHECKS_DIR)/handoff/sdc
+	$(PYTHON) scripts/harness_check.py --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
+	  --work $(CHECKS_DIR)/handoff/harness
+
+# See the constraints check refuse the source constraints, which need the sign-off command's
+# helper, and the harness check refuse a timing view with one arc raised
+handoff-check-selftest: handoff
+	$(PYTHON) scripts/handoff_sdc_check.py --self-test constraints/dsc_engine_func.sdc \
+	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
+	  --work $(CHECKS_DIR)/handoff/sdc_selftest
+	$(PYTHON) scripts/harness_check.py --self-test --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
+	  --work $(CHECKS_DIR)/handoff/harness_selftest

@@ -10,8 +10,58 @@ set_thread_count $::env(FLOW_THREADS)
 
 if {$view eq "lef"} {
   read_db $flow_dir/6_final.odb
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/dsc_engine.lef
-  puts "handoff: wrote $handoff_dir/dsc_engine.lef"
+  set block [ord::get_db_block]
+  set lef $handoff_dir/dsc_engine.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Find every M9 shape of the block. Signals stop at M7, so M9 holds only the supply mesh.
+  set pin_boxes {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          lappend pin_boxes [list [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set straps 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+        set covered 0
+        foreach pin $pin_boxes {
+          lassign $pin name x0 y0 x1 y1
+          if {$name eq [$net getName] && $x0 <= [$box xMin] && $y0 <= [$box yMin] &&
+              [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          error "handoff: an M9 shape of [$net getName] at [$box xMin] [$box yMin] is no supply pin"
+        }
+        incr straps
+      }
+    }
+  }
+
+  # Leave M9 open. Every M9 shape is a supply pin, so the top can join the pins on M9 and route
+  # across the block there, where the bloated obstruction would bar both.
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set count [regsub {\n    LAYER M9 ;\n( +RECT [^\n]*\n)+} $text "\n" text]
+  if {$count != 1} {
+    error "handoff: found $count M9 obstructions in $lef, expected 1"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "handoff: $straps M9 straps, all supply pins, and M9 left open"
+  puts "handoff: wrote $lef"
   exit
 }
 
