@@ -42,10 +42,14 @@ $(FLOW_DIR)/6_final.clock_slew.rpt: $(STAMP_DIR)/6_final_clock_slew.sha
 	  || { tail -20 $(FLOW_DIR)/6_final.clock_slew.log; rm -f $@; exit 1; }
 	@grep '^clock_slew: ' $(FLOW_DIR)/6_final.clock_slew.log
 
-# Picture of the final layout, drawn from the DEF
-$(eval $(call hash_stamp,6_final_png,flow/picture.tcl $(FLOW_DIR)/6_final.def))
+# Picture of the final layout, drawn from the DEF, with each SRAM labelled by its use
+$(eval $(call hash_stamp,6_final_png,flow/picture.tcl scripts/picture_labels.py $(FLOW_DIR)/6_final.def))
 $(FLOW_DIR)/6_final.png: $(STAMP_DIR)/6_final_png.sha
 	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/6_final.png.log 2>&1 || { cat $(FLOW_DIR)/6_final.png.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/picture_labels.py --png $(FLOW_DIR)/6_final.raw.png --area $(FLOW_DIR)/6_final.raw.area \
+	  --def $(FLOW_DIR)/6_final.def $(foreach master,$(SRAM_MASTERS),--lef $(PLATFORM_DIR)/lef/$(master).lef) --out $@ \
+	  >> $(FLOW_DIR)/6_final.png.log 2>&1 || { cat $(FLOW_DIR)/6_final.png.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/6_final.png.log
 
 # Insertion delay and skew of npu_clk at the slow corner, macros included, at each stage built,
 # and the final clock-pin slew at the typical corner
