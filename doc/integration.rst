@@ -17,29 +17,135 @@ Hand-off views
 copies it into build/handoff. It also prints the npu_clk insertion delay and
 skew of the final layout.
 
-=========================  ==============================================================
-View                       Contents
-=========================  ==============================================================
-``dsc_engine.gds``         merged layout with the standard cells' layouts placed as
-                           instances and the nine SRAMs as empty cells of their own
-                           names, since the kit has no layout for them
-``dsc_engine.lef``         abstract with the outline, the signal pins on their edges, the
-                           ``VDD`` and ``VSS`` pins on M9, and obstructions on every layer
-                           that the block occupies
-``dsc_engine_slow.lib``    timing model of the routed block at the slow corner (SS), with
-                           its parasitics
-``dsc_engine_fast.lib``    the same at the fast corner (FF)
-``dsc_engine.v``           final Verilog netlist with the scan chains stitched
-``dsc_engine.spef``        parasitics of the routed block
-``dsc_engine.sdc``         function-mode constraints of the block
-=========================  ==============================================================
+==========================  ==============================================================
+View                        Contents
+==========================  ==============================================================
+``dsc_engine.gds``          merged layout with the standard cells' layouts placed as
+                            instances and the nine SRAMs as empty cells of their own
+                            names, since the kit has no layout for them
+``dsc_engine.lef``          abstract with the outline, the signal pins on their edges, the
+                            ``VDD`` and ``VSS`` pins on M9, and obstructions over the whole
+                            block on M1 to M8
+``dsc_engine_slow.lib``     timing model of the routed block at the slow corner (SS), with
+                            its parasitics
+``dsc_engine_fast.lib``     the same at the fast corner (FF)
+``dsc_engine.v``            final Verilog netlist with the scan chains stitched
+``dsc_engine.spef``         parasitics of the routed block
+``dsc_engine_func.sdc``     function-mode constraints of the block, which read on their own
+``dsc_engine_shift.sdc``    scan shift constraints of the block, which read on their own
+``dsc_engine.vt_mix.txt``   Vt mix of the final netlist, held to at most 32% SLVT and at
+                            least 35% RVT
+==========================  ==============================================================
 
 Each Liberty view is written in a session of its own with one corner loaded.
-It is timed with the block's constraints less the inputs' driving cell, which
-your top-level timing would otherwise count twice. The SRAM macros have
-abstract, typical-only timing views, so every timing figure that depends on
-them is an estimate. The shift-mode constraints stay with the block's
-constraints and are not part of the hand-off.
+It is timed with the block's function-mode constraints less the inputs'
+driving cell, which your top-level timing would otherwise count twice. The
+views carry no on-chip variation, so apply your 5% derates to their arcs as to
+any cell. They are the only views, and serve scan shift too. The SRAM macros
+have abstract, typical-only timing views, so every timing figure that depends
+on them is an estimate.
+
+The two SDC files are generated from the sources in ``constraints/`` by
+``flow/handoff_sdc.tcl`` and name no file or procedure of the build machine.
+In the sources, every port budget counts from the mean clock arrival at the
+block's registers. The hand-off files give that reference as the clock pin of
+the register nearest to the mean at both corners (``-reference_pin``), found
+on the final layout. In run R09 these are
+``u_dw.requant_active[0][3]$_DFF_P_/CLK`` for npu_clk, whose mean arrival is
+263.4 ps at SS and 153.3 ps at FF, and ``u_ahb.hrdata[6]$_DFF_P_/CLK`` for
+hclk, at 97.6 ps and 55.5 ps. Both modes use the same pins, since the clock
+tree is the same in both. Where your top-level timing uses the Liberty views,
+which hide these pins, turn each budget into a plain delay on the clock at the
+block's pin. Add the reference pin's arrival to an input delay and subtract it
+from an output delay, the late arrival for setup and the early one for hold.
+
+=========  ======  =====================  =====================
+Clock      Corner  Early arrival (ps)     Late arrival (ps)
+=========  ======  =====================  =====================
+npu_clk    SS      242.4                  284.6
+npu_clk    FF      142.1                  164.7
+hclk       SS      89.6                   105.6
+hclk       FF      51.1                   59.6
+=========  ======  =====================  =====================
+
+The abstract leaves M9 open. Every M9 shape of the block is a supply strap
+and a pin, and the script that writes the abstract stops if it finds another.
+You can therefore lay your M9 straps on the block's straps and join them
+there, which the obstruction that the writer puts on every layer in use would
+forbid.
+
+Checking the views
+==================
+
+``make handoff-check`` uses the views as a top level does, outside the
+layout flow, and ``make signoff`` runs it with the project's other checks.
+
+First, each SDC file is read alone in a fresh timer session on the delivered
+netlist and SPEF, at SS and at FF. The check fails on any command that is not
+SDC, on a path or variable of the build machine, on an error, and on a warning
+that it does not list with its reason. It fails on an endpoint left untimed
+but ``htrans[0]``, which no register reads. It then takes each port's delays as
+the timer holds them and fails unless every input and output has a minimum
+and a maximum delay on its own clock, with the specification's budget, counted
+from a register clock pin within 2 ps of the mean arrival. In run R09 both
+files passed at both corners, with the reference pins within 0.14 ps of the
+mean. Three warnings are listed: the session reads no LEF, the tap cells have
+no timing view, and the kit's fast RVT library lacks three arcs of its slow
+one.
+
+Second, a small top level is built from the abstract, both Liberty views and
+the delivered SDC files alone. The block is placed at 25.92 um from each edge
+of a 243.648 x 200.340 um die, a whole number of track pitches of every layer,
+so that its pins lie on the top's tracks. Each signal pin is wired to a top
+port on its own edge, in line with it and on its layer (67 west, 67 east, 93
+north, 19 south). An M8 and M9 ring runs in the margin, and M9 straps lie on
+the block's 20 supply straps and end on the ring. The router then connects
+every port. The check fails on a net without wire, on an open or a dead end
+of the wiring, and on any marker of the router, and the power grid check must
+find both supplies reaching the block. In run R09 the harness routed with no
+marker and no open, and both supplies reached the block.
+
+The harness is then timed at SS and at FF in both modes on its extracted
+wires, with the specification's drivers, loads and derates, and with each
+budget turned into a plain delay as above. Each port's setup and hold slack is
+compared with the flat timing of the routed block from the same delivered
+SDC, netlist and SPEF.
+
+The top may read at most 12 ps more slack than the flat timing. At the top,
+the clock reaches the block's pin through the top's own driver and 26 um of
+wire, about 6 ps later at SS than the driver that the flat timing puts at the
+pin, and each port has up to 26 um of wire of its own, about 3 ps. Another 3 ps
+covers the interpolation of the views' tables. The top may read at most 60 ps
+less slack. The flat timing credits the clock path that a port's register
+shares with the reference pin, which the top cannot see, and that credit can
+reach 5% of the shared tree at each end. The bound still shows a broken arc.
+
+===========  ======  =======================================  ========================================
+Mode         Corner  Worst setup difference                   Worst hold difference
+===========  ======  =======================================  ========================================
+func         SS      -40.9 ps at ``scan_out[7]``              +11.0 ps at ``hrdata[13]``
+func         FF      -21.7 ps at ``scan_out[7]``              +7.0 ps at ``hrdata[13]``
+shift        SS      -40.9 ps at ``scan_out[7]``              +11.0 ps at ``hrdata[13]``
+shift        FF      -21.7 ps at ``scan_out[7]``              +7.0 ps at ``hrdata[13]``
+===========  ======  =======================================  ========================================
+
+A negative difference means that the top reads less slack than the flat
+timing. In run R09 all 243 compared ports were within the bounds in every
+mode and corner. Note that the hold slack of the AHB read data outputs reads
+up to 11 ps better at the top than in the flat timing, so keep that much hold
+margin on them at the top, or time them with the netlist and SPEF.
+
+``npu_rst_n`` is not compared. It is bounded by a maximum delay that ignores
+clock latency, the flat timing counts the reference pin's arrival into its
+start, and the view folds the clock tree into its recovery arc, so the two
+figures differ by the latency (838 ps at the top against 621 ps flat in
+function mode at SS). Both are far from the bound of one period.
+
+Each check has a self-test that must see it fail (``make
+handoff-check-selftest``). The SDC check fails on the block's source
+constraints, which were delivered before and need the sign-off command's
+helper. The harness check fails on a copy of the slow view with one delay
+table of ``hrdata[0]`` raised by 100 ps (setup 129.8 ps worse at the top).
 
 These make targets build the layout. Each stage runs only when its inputs
 have changed.
@@ -55,7 +161,7 @@ Target         Builds
 ``recover``    leakage recovery to RVT on the routed database
 ``eco``        timing ECO
 ``finish``     fill and final checks, merged GDS, clock-pin slew at the typical corner
-``handoff``    the views above
+``handoff``    the views above, and ``handoff-check`` checks them
 ``picture``    picture of the final layout
 ``clocks``     npu_clk insertion delay and skew of every stage built
 =============  ==================================================================
@@ -74,7 +180,7 @@ Clock        Pin          Period         Latency inside the block
 ===========  ===========  =============  ==============================================
 ``npu_clk``  north,       943 ps (shift  insertion delay 310.6 ps and skew 51.1 ps at
              centre, M5   10 ns)         the slow corner, the nine macros included,
-                                         in run R05 (target 300 ps and 60 ps, limit
+                                         in run R09 (target 300 ps and 60 ps, limit
                                          350 ps and 80 ps)
 ``hclk``     north,       2.5 ns (shift  no target beyond the AHB port budgets
              centre, M5   10 ns)
@@ -182,17 +288,19 @@ accesses get ERROR.
 Measured and not measured
 =========================
 
-Run R05 measured what the sign-off command checks on the routed block: timing
-in both modes at every corner with extracted parasitics (setup +13.6 ps, hold
-+5.8 ps), the port budgets, a static IR drop of 1.56% per rail, 51.7 mW at the
-workload activity (1.21 mW of leakage, 1.16 mW of it in the macros), DRC, LVS,
-equivalence and crossings. The final netlist holds 84.5% RVT and 3.8% SLVT,
-and utilization after routing is 57.2%.
+Run R09, the release run of Release 1.0 (commit ``1dd6348``), measured what the
+sign-off command checks on the routed block: timing in both modes at every
+corner with extracted parasitics (setup +13.6 ps, hold +5.8 ps), the port
+budgets with 19.8 ps of port skew, a static IR drop of 1.56% per rail,
+51.7 mW at the workload activity (1.21 mW of leakage, 1.16 mW of it in the
+macros), DRC, LVS, equivalence and crossings. The final netlist holds 84.5%
+RVT and 3.8% SLVT, and utilization after routing is 57.2%. The same run
+checked the hand-off views as described under Checking the views.
 
 These have not been measured:
 
-* the timing of the hand-off Liberty views against the routed block
 * antennas, for which the kit has no rules
 * SRAM timing and power beyond the typical-only views, so those figures are
   estimates
-
+* DRC by the sign-off deck and IR drop of the top-level harness, which only
+  the router's own checks and the power grid's connectivity check cover
