@@ -38,10 +38,11 @@ handoff-check: handoff
 	$(PYTHON) scripts/harness_check.py --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
 	  --work $(CHECKS_DIR)/handoff/harness
 
-# See the constraints check refuse the source constraints, which need the sign-off command's
-# helper, and the harness check refuse a timing view with one arc raised
+# See the constraints check refuse the source constraints, which need a procedure of the sign-off
+# command, and a delivered file with one budget lowered, and the harness check refuse timing views
+# with one arc made slower and one faster
 handoff-check-selftest: handoff
-	$(PYTHON) scripts/handoff_sdc_check.py --self-test constraints/dsc_engine_func.sdc \
+	$(PYTHON) scripts/handoff_sdc_check.py --self-test constraints/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_func.sdc \
 	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
 	  --work $(CHECKS_DIR)/handoff/sdc_selftest
 	$(PYTHON) scripts/harness_check.py --self-test --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \

@@ -36,8 +36,9 @@ read_spef -corner fast $flow_dir/6_final.spef
 set ::clock_tree_built 1
 
 # Resolve each clock's reference for the port budgets in function mode, for both modes. The tree
-# is the same in both, but in shift mode scan_en holds every clock gate's SE at 1, and the timer
-# then passes no clock edge through the gates, so the mean would count the ungated registers only.
+# is the same in both. Resolved under the shift constraints, the npu_clk reference came out 8.5 ps
+# from the mean arrival that the hand-off check measures, since scan_en holds every clock gate's
+# SE at 1 there, and such a gate passes no clock edge in this timer.
 read_sdc constraints/dsc_engine_func.sdc
 report_worst_slack -max
 set outside {}
@@ -46,7 +47,7 @@ foreach clock {npu_clk hclk} {
   puts "handoff_sdc: $clock budgets count from [get_full_name [lindex [dict get $outside $clock] 3]]"
 }
 
-# Rewrite each mode's source with the references as written objects. The helper that found them
+# Rewrite each mode's source with the references as written objects. The procedure that found them
 # and the condition on the built tree are left out, since the hand-off times the final layout only.
 foreach mode {func shift} {
   set source_sdc constraints/dsc_engine_$mode.sdc
@@ -64,6 +65,14 @@ foreach mode {func shift} {
     if {[regexp {^\s*if \{\[info exists ::clock_tree_built\]} $line]} {
       lappend text "set_propagated_clock \[all_clocks\]"
       set skip 1
+      continue
+    }
+    if {[regexp {^# Propagate once the tree exists} $line]} {
+      lappend text "# Propagate through the built tree"
+      continue
+    }
+    if {[regexp {^# Budgets count from the mean clock arrival} $line]} {
+      lappend text "# Budgets count from the register clock pin nearest to the mean clock arrival"
       continue
     }
     if {[regexp {^\s*source } $line]} continue

@@ -23,12 +23,16 @@ SDC_COMMANDS = {
     "expr", "list", "set",
 }
 
-# Warnings that the timer session may give, each with its reason. Any other fails the check.
+# Warnings that the timer session may give, each with the text that it must hold and its reason.
+# Any other fails the check.
 EXPLAINED_WARNINGS = {
-    "STA-1122": "the kit's fast RVT library lacks three timing arcs of its slow one (XNOR2, XOR2)",
-    "LPN-0068": "the session reads no LEF, since it only times the netlist on its SPEF",
-    "STA-0198": "tap cells are physical only and have no timing view",
+    "LPN-0068": ("No LEF has been read", "the session reads no LEF, since it only times the netlist on its SPEF"),
+    "STA-0198": ("TAPCELL_ASAP7_75t_R is neither", "tap cells are physical only and have no timing view"),
 }
+
+# Exceptions that may name a port, each with its reason: npu_rst_n clears the reset synchronizer
+# asynchronously and only its arrival is bounded
+EXCEPTION_PORTS = {"npu_rst_n"}
 
 # Untimed endpoints that check_setup may list: htrans[0] is read by no register, because an
 # AHB-Lite slave tells a transfer from idle by htrans[1]
@@ -41,7 +45,11 @@ REFERENCE_TOLERANCE_PS = 2.0
 
 DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]( -min| -max)?"
                    r"( -add_delay)?(?: -reference_pin \[get_pins \{(.+?)\}\])? \[get_ports \{(\S+)\}\]$")
-CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+) ")
+CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]")
+UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$")
+DRIVER = re.compile(r"^set_driving_cell -lib_cell (\S+) .*\[get_ports \{(\S+)\}\]$")
+LOAD = re.compile(r"^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$")
+EXCEPTION = re.compile(r"^set_(false_path|max_delay|min_delay|multicycle_path)\b")
 PORT = re.compile(r"^port (\S+) (input|output) setup (\S+) hold (\S+)$")
 SINK = re.compile(r"^sink (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$")
 END = re.compile(r"^end ports (\d+) sinks (\d+)$")
@@ -168,17 +176,21 @@ def session_check(mode, corner, log, returncode, work, limits):
     faults, notes = [], []
     if returncode != 0:
         faults.append(f"timer exited with {returncode}")
+    seen = set()
     for line in log.split("\n"):
         if "[ERROR" in line or line.startswith("Error"):
             faults.append(f"timer error: {line.strip()}")
         if match := WARNING.search(line):
-            if match.group(1) not in EXPLAINED_WARNINGS:
+            code = match.group(1)
+            if code not in EXPLAINED_WARNINGS or EXPLAINED_WARNINGS[code][0] not in line:
                 faults.append(f"unexplained warning: {line.strip()}")
+            else:
+                seen.add(code)
     if "block_timing: constraints read" not in log:
         faults.append("the constraints were not read to the end")
         return faults, notes
-    for code in sorted({match for match in WARNING.findall(log)}):
-        notes.append(f"warning {code}: {EXPLAINED_WARNINGS[code]}")
+    for code in sorted(seen):
+        notes.append(f"warning {code}: {EXPLAINED_WARNINGS[code][1]}")
 
     # Untimed endpoints and ports
     report = Path(f"{work}.check_setup.rpt").read_text().strip()
@@ -193,30 +205,66 @@ def session_check(mode, corner, log, returncode, work, limits):
             continue
         faults.append(f"check_setup: {header} {item}")
 
-    # Constraints as the timer holds them
-    text = Path(f"{work}.sdc").read_text().split("\n")
+    # Clocks as the timer holds them, against the specification's periods and uncertainties
+    text = [re.sub(r"\s+", " ", line).strip()
+            for line in Path(f"{work}.sdc").read_text().replace("\\\n", " ").split("\n")]
     clocks_ns, entries = budgets(limits, mode)
-    periods = {match.group(1): float(match.group(2)) for line in text if (match := CLOCK.match(line))}
-    if set(periods) != set(clocks_ns):
-        faults.append(f"clocks {sorted(periods)} differ from the specification's {sorted(clocks_ns)}")
+    clocks = {match.group(1): (float(match.group(2)), match.group(3)) for line in text if (match := CLOCK.match(line))}
+    if set(clocks) != set(clocks_ns):
+        faults.append(f"clocks {sorted(clocks)} differ from the specification's {sorted(clocks_ns)}")
         return faults, notes
-    scale = periods["npu_clk"] / clocks_ns["npu_clk"]
+    scale = clocks["npu_clk"][0] / clocks_ns["npu_clk"]
     if not any(abs(scale - unit) < 1e-6 for unit in (1.0, 1000.0)):
-        faults.append(f"npu_clk period {periods['npu_clk']} matches the specification in neither ns nor ps")
+        faults.append(f"npu_clk period {clocks['npu_clk'][0]} matches the specification in neither ns nor ps")
         return faults, notes
-    delays = {}
+    for clock, (period, _) in clocks.items():
+        if abs(period / scale - clocks_ns[clock]) > 1e-9:
+            faults.append(f"{clock}: period {period / scale} ns, not the specification's {clocks_ns[clock]} ns")
+    uncertainties = {(match.group(3), match.group(1)): float(match.group(2)) / scale
+                     for line in text if (match := UNCERTAINTY.match(line))}
+    for entry in limits["timing"]["clock"]:
+        if mode not in entry.get("modes", [mode]):
+            continue
+        for clock in entry["name"]:
+            for check, least in zip(("hold", "setup"), entry["uncertainty_ns"]):
+                held = uncertainties.get((clock, check))
+                if held is None or held < least - 1e-9:
+                    faults.append(f"{clock}: {check} uncertainty {held} ns, under the specification's {least} ns")
+
+    # Port delays, drivers, loads and the exceptions that name a port
+    delays, drivers, loads = {}, {}, {}
     for line in text:
-        if not line.startswith(("set_input_delay", "set_output_delay")):
-            continue
-        match = DELAY.match(line)
-        if not match:
-            faults.append(f"unparsed delay: {line}")
-            continue
-        direction, value, clock, edge, _, reference, port = match.groups()
-        for side in ([edge.strip()[1:]] if edge else ["min", "max"]):
-            delays.setdefault((port, direction), {})[side] = (float(value) / scale, clock, reference)
+        if line.startswith(("set_input_delay", "set_output_delay")):
+            match = DELAY.match(line)
+            if not match:
+                faults.append(f"unparsed delay: {line}")
+                continue
+            direction, value, clock, edge, _, reference, port = match.groups()
+            for side in ([edge.strip()[1:]] if edge else ["min", "max"]):
+                if side in delays.get((port, direction), {}):
+                    faults.append(f"{port}: more than one {side} {direction} delay")
+                delays.setdefault((port, direction), {})[side] = (float(value) / scale, clock, reference)
+        elif match := DRIVER.match(line):
+            drivers[match.group(2)] = match.group(1)
+        elif match := LOAD.match(line):
+            loads[match.group(2)] = float(match.group(1))
+        elif EXCEPTION.match(line):
+            for port in re.findall(r"get_ports \{([^}]+)\}", line):
+                for name in port.split():
+                    if name not in EXCEPTION_PORTS:
+                        faults.append(f"{name}: an exception names the port: {line}")
 
     ports, sinks = read_record(f"{work}.txt")
+    default = next((entry for entry in limits["timing"]["port"] if entry["name"] == ["*"] and "driver" in entry), None)
+    if default is None:
+        faults.append("the specification gives no driver and load for the ports")
+        return faults, notes
+    clock_ports = {port for _, port in clocks.values()}
+    for port, (direction, _, _) in sorted(ports.items()) + [(port, ("input", 0, 0)) for port in sorted(clock_ports)]:
+        if direction == "input" and drivers.get(port) != default["driver"]:
+            faults.append(f"{port}: driven by {drivers.get(port)}, not the specification's {default['driver']}")
+        if direction == "output" and abs(loads.get(port, -1.0) - default["load_ff"]) > 1e-9:
+            faults.append(f"{port}: load {loads.get(port)} fF, not the specification's {default['load_ff']} fF")
     middles = {clock: {pin: sum(times) / 2 for pin, times in pins.items()} for clock, pins in sinks.items()}
     means = {clock: sum(pins.values()) / len(pins) for clock, pins in middles.items()}
     worst_gap = 0.0
@@ -243,6 +291,7 @@ def session_check(mode, corner, log, returncode, work, limits):
                               f"arrival of {clock}, over {REFERENCE_TOLERANCE_PS} ps")
         limit = bound(entries, port, direction, clocks_ns[expected])
         if limit is None:
+            notes.append(f"{port}: no {direction} budget in the specification in {mode} mode")
             continue
         low, high = limit
         if held["min"][0] > low + 1e-9:
@@ -254,6 +303,42 @@ def session_check(mode, corner, log, returncode, work, limits):
     return faults, notes
 
 
+def check_file(sdc, args, limits, work):
+    """Faults of one delivered SDC file, printed as they are found."""
+    match = re.search(r"_([a-z]+)\.sdc$", str(sdc))
+    mode = match.group(1) if match else None
+    print(f"== {sdc} ({mode} mode)")
+    if mode not in ("func", "shift"):
+        print("FAIL the file names no mode")
+        return ["the file names no mode"]
+    faults = static_check(sdc)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"FAIL {sdc}: not read further, since it does not stand alone")
+        return faults
+    print("static: only SDC commands, and no path or variable of this machine")
+    found = []
+    for corner in ("slow", "fast"):
+        out = work / f"{mode}_{corner}"
+        print(f"{corner}: reading {sdc} alone on {args.netlist} and {args.spef}")
+        returncode, log = run_timer(args.timer, sdc, corner, args.netlist, args.spef, out)
+        try:
+            faults, notes = session_check(mode, corner, log, returncode, out, limits)
+        except (OSError, ValueError, KeyError) as error:
+            faults, notes = [f"{type(error).__name__}: {error}"], []
+        for note in notes:
+            print(f"{corner}: {note}")
+        for fault in faults[:40]:
+            print(f"FAIL {corner}: {fault}")
+        if len(faults) > 40:
+            print(f"FAIL {corner}: and {len(faults) - 40} more")
+        if not faults:
+            print(f"{corner}: PASS every port keeps the specification's budget in {mode} mode")
+        found += faults
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc", nargs="+", help="delivered SDC files, named dsc_engine_MODE.sdc")
@@ -262,51 +347,40 @@ def main():
     parser.add_argument("--limits", default="signoff/dsc_engine.limits.toml")
     parser.add_argument("--timer", required=True, help="command that runs a timer script")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--self-test", action="store_true",
-                        help="expect the check to fail, as on a file that does not stand alone")
+    parser.add_argument("--self-test", metavar="SOURCE_SDC",
+                        help="expect the check to fail on this file, which does not stand alone, and on a copy "
+                             "of the delivered function-mode file with one budget lowered")
     args = parser.parse_args()
 
     limits = tomllib.loads(Path(args.limits).read_text())
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+
+    if args.self_test:
+        delivered = next((Path(sdc) for sdc in args.sdc if str(sdc).endswith("_func.sdc")), None)
+        if delivered is None:
+            print("self-test: FAIL no delivered function-mode file given")
+            return 1
+        source_faults = check_file(Path(args.self_test), args, limits, work / "source")
+        lowered = work / "lowered" / "dsc_engine_func.sdc"
+        lowered.parent.mkdir(parents=True, exist_ok=True)
+        text = delivered.read_text()
+        if "-max 400 $act_inputs" not in text:
+            print(f"self-test: FAIL {delivered} has no activation input budget to lower")
+            return 1
+        lowered.write_text(text.replace("-max 400 $act_inputs", "-max 390 $act_inputs"))
+        print(f"self-test: {lowered} has the activation input budget lowered from 400 to 390 ps")
+        lowered_faults = check_file(lowered, args, limits, work / "lowered")
+        caught = bool(source_faults) and any(fault.startswith("act_") and "under the specification" in fault
+                                             for fault in lowered_faults)
+        print("self-test: PASS the check failed on both files" if caught
+              else "self-test: FAIL the check passed a file that it must refuse")
+        return 0 if caught else 1
+
     failed = False
     for sdc in args.sdc:
-        match = re.search(r"_([a-z]+)\.sdc$", sdc)
-        mode = match.group(1) if match else None
-        print(f"== {sdc} ({mode} mode)")
-        if mode not in ("func", "shift"):
-            print("FAIL the file names no mode")
+        if check_file(Path(sdc), args, limits, work):
             failed = True
-            continue
-        faults = static_check(sdc)
-        for fault in faults:
-            print(f"FAIL {fault}")
-        if faults:
-            print(f"FAIL {sdc}: not read further, since it does not stand alone")
-            failed = True
-            continue
-        print("static: only SDC commands, and no path or variable of this machine")
-        for corner in ("slow", "fast"):
-            out = work / f"{mode}_{corner}"
-            print(f"{corner}: reading {sdc} alone on {args.netlist} and {args.spef}")
-            returncode, log = run_timer(args.timer, sdc, corner, args.netlist, args.spef, out)
-            try:
-                faults, notes = session_check(mode, corner, log, returncode, out, limits)
-            except (OSError, ValueError, KeyError) as error:
-                faults, notes = [f"{type(error).__name__}: {error}"], []
-            for note in notes:
-                print(f"{corner}: {note}")
-            for fault in faults[:40]:
-                print(f"FAIL {corner}: {fault}")
-            if len(faults) > 40:
-                print(f"FAIL {corner}: and {len(faults) - 40} more")
-            if faults:
-                failed = True
-            else:
-                print(f"{corner}: PASS every port keeps the specification's budget in {mode} mode")
-    if args.self_test:
-        print("self-test: PASS the check failed" if failed else "self-test: FAIL the check passed")
-        return 0 if failed else 1
     print("handoff_sdc: FAIL" if failed else "handoff_sdc: PASS")
     return 1 if failed else 0
 

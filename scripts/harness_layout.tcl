@@ -130,7 +130,9 @@ write_def $work/harness_pdn.def
 
 # Check that both supplies reach the block's pins
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $work/harness.$net.rpt
+  if {[catch {check_power_grid -net $net -error_file $work/harness.$net.rpt} message]} {
+    error "harness: $net does not reach the block: $message"
+  }
 }
 puts "harness: VDD and VSS reach the block"
 
@@ -147,12 +149,12 @@ foreach net [$block getNets] {
   }
 }
 set opens [check_wiring]
-set markers 0
-if {[file exists $work/harness.drc.rpt]} {
-  set channel [open $work/harness.drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+if {![file exists $work/harness.drc.rpt]} {
+  error "harness: the router wrote no DRC report"
 }
+set channel [open $work/harness.drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
 puts "harness: $unrouted nets without a wire, $opens wiring faults, $markers router DRC markers"
 if {$unrouted || $opens || $markers} {
   error "harness: the ports are not all routed cleanly"

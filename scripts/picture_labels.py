@@ -86,7 +86,7 @@ def main():
         if text is None:
             print(f"picture_labels: FAIL no label for SRAM {name}")
             return 1
-        size = min(8.0, 0.75 * min(width, height))
+        size = min(8.0, 0.95 * min(width, height))
         region = generator.text(text, layout.dbu, size)
         box = region.bbox()
         region.move(-box.center().x, -box.center().y)
