@@ -39,25 +39,26 @@ View                        Contents
 
 Each Liberty view is written in a session of its own with one corner loaded.
 It is timed with the block's function-mode constraints less the inputs'
-driving cell, which your top-level timing would otherwise count twice. The
-views carry no on-chip variation, so apply your 5% derates to their arcs as to
-any cell. They are the only views, and serve scan shift too. The SRAM macros
-have abstract, typical-only timing views, so every timing figure that depends
-on them is an estimate.
+driving cell, which your top-level timing would otherwise count twice. Apply
+your 5% derates to the views as to any cell, as the check below does. The
+views are the only ones, and serve scan shift too. The SRAM macros have
+abstract, typical-only timing views, so every timing figure that depends on
+them is an estimate.
 
 The two SDC files are generated from the sources in ``constraints/`` by
 ``flow/handoff_sdc.tcl`` and name no file or procedure of the build machine.
 In the sources, every port budget counts from the mean clock arrival at the
 block's registers. The hand-off files give that reference as the clock pin of
 the register nearest to the mean at both corners (``-reference_pin``), found
-on the final layout. In run R09 these are
+on the final layout. In run R10 these are
 ``u_dw.requant_active[0][3]$_DFF_P_/CLK`` for npu_clk, whose mean arrival is
 263.4 ps at SS and 153.3 ps at FF, and ``u_ahb.hrdata[6]$_DFF_P_/CLK`` for
 hclk, at 97.6 ps and 55.5 ps. Both modes use the same pins, since the clock
 tree is the same in both. Where your top-level timing uses the Liberty views,
 which hide these pins, turn each budget into a plain delay on the clock at the
-block's pin. Add the reference pin's arrival to an input delay and subtract it
-from an output delay, the late arrival for setup and the early one for hold.
+block's pin. Add the reference pin's late arrival to an input's maximum delay
+and its early arrival to the minimum. Subtract the early arrival from an
+output's maximum delay and the late arrival from its minimum.
 
 =========  ======  =====================  =====================
 Clock      Corner  Early arrival (ps)     Late arrival (ps)
@@ -87,11 +88,13 @@ that it does not list with its reason. It fails on an endpoint left untimed
 but ``htrans[0]``, which no register reads. It then takes each port's delays as
 the timer holds them and fails unless every input and output has a minimum
 and a maximum delay on its own clock, with the specification's budget, counted
-from a register clock pin within 2 ps of the mean arrival. In run R09 both
-files passed at both corners, with the reference pins within 0.14 ps of the
-mean. Three warnings are listed: the session reads no LEF, the tap cells have
-no timing view, and the kit's fast RVT library lacks three arcs of its slow
-one.
+from a register clock pin within 2 ps of the mean arrival. It also fails on a
+clock period, uncertainty, driving cell or load other than the
+specification's, on a second delay of one side on a port, and on an exception
+that names a port other than ``npu_rst_n``. In run R10 both files passed at
+both corners, with the reference pins within 0.14 ps of the mean. The check
+lists two warnings with their text and reason, and both appeared: the session
+reads no LEF, and the tap cells have no timing view.
 
 Second, a small top level is built from the abstract, both Liberty views and
 the delivered SDC files alone. The block is placed at 25.92 um from each edge
@@ -101,24 +104,36 @@ port on its own edge, in line with it and on its layer (67 west, 67 east, 93
 north, 19 south). An M8 and M9 ring runs in the margin, and M9 straps lie on
 the block's 20 supply straps and end on the ring. The router then connects
 every port. The check fails on a net without wire, on an open or a dead end
-of the wiring, and on any marker of the router, and the power grid check must
-find both supplies reaching the block. In run R09 the harness routed with no
-marker and no open, and both supplies reached the block.
+of the wiring, on any marker of the router, and on a warning that it does not
+list, and the power grid check must find both supplies reaching the block. The
+one warning listed for the layout is the grid generator's own report that the
+block's supplies are cut off, which it makes before the straps over the block
+are laid. In run R10 the harness routed with no marker and no open, and both
+supplies reached the block.
 
 The harness is then timed at SS and at FF in both modes on its extracted
-wires, with the specification's drivers, loads and derates, and with each
-budget turned into a plain delay as above. Each port's setup and hold slack is
-compared with the flat timing of the routed block from the same delivered
-SDC, netlist and SPEF.
+wires, with the specification's drivers, loads and derates. Its constraints
+are the delivered SDC as the flat timing reads it, with each budget turned
+into a plain delay as above, using the reference pins' arrivals that the flat
+timing finds at that corner (the table above gives them). Each port's setup
+and hold slack is compared with the flat timing of the routed block from the
+same delivered SDC, netlist and SPEF. In shift mode the timer warns that
+``scan_en`` and ``scan_mode`` are tied at pins whose effect inside the views
+it cannot see, and this warning is listed, since the views are of function
+mode.
 
-The top may read at most 12 ps more slack than the flat timing. At the top,
-the clock reaches the block's pin through the top's own driver and 26 um of
-wire, about 6 ps later at SS than the driver that the flat timing puts at the
-pin, and each port has up to 26 um of wire of its own, about 3 ps. Another 3 ps
-covers the interpolation of the views' tables. The top may read at most 60 ps
-less slack. The flat timing credits the clock path that a port's register
-shares with the reference pin, which the top cannot see, and that credit can
-reach 5% of the shared tree at each end. The bound still shows a broken arc.
+The bounds come from one output path measured at SS, ``hrdata[0]``. The top's
+own driver and 26 um of wire bring the clock to the block's pin about 6 ps
+later than the driver that the flat timing puts at the pin. The output has
+about 3 ps of wire of its own. The view's clock-to-output arc reads about
+12 ps above the flat path. Outputs therefore leave late at
+the top, which flatters hold, so the top may read at most 12 ps more slack
+than the flat timing. It may read less by those 6, 3 and 12 ps with 4 ps for
+the views' tables (25 ps in all), and by the reference pin's spread between
+early and late arrival at that corner. The flat timing credits the clock path
+that a port's register shares with the reference pin, at most that whole
+spread, and the top sees no shared path. At SS the spread is 42.2 ps for
+npu_clk and 16.0 ps for hclk.
 
 ===========  ======  =======================================  ========================================
 Mode         Corner  Worst setup difference                   Worst hold difference
@@ -130,10 +145,13 @@ shift        FF      -21.7 ps at ``scan_out[7]``              +7.0 ps at ``hrdat
 ===========  ======  =======================================  ========================================
 
 A negative difference means that the top reads less slack than the flat
-timing. In run R09 all 243 compared ports were within the bounds in every
-mode and corner. Note that the hold slack of the AHB read data outputs reads
-up to 11 ps better at the top than in the flat timing, so keep that much hold
-margin on them at the top, or time them with the netlist and SPEF.
+timing. In run R10 every compared port was within the bounds in every mode
+and corner (242 in function mode and 240 in shift mode, where ``scan_en`` and
+``scan_mode`` are held constant). The closest was the hold of
+``hrdata[13]`` at SS, 1.0 ps inside the 12 ps bound. Note that the hold slack
+of the AHB read data outputs reads up to 11 ps better at the top than in the
+flat timing, so keep that much hold margin on them at the top, or time them
+with the netlist and SPEF.
 
 ``npu_rst_n`` is not compared. It is bounded by a maximum delay that ignores
 clock latency, the flat timing counts the reference pin's arrival into its
@@ -141,11 +159,14 @@ start, and the view folds the clock tree into its recovery arc, so the two
 figures differ by the latency (838 ps at the top against 621 ps flat in
 function mode at SS). Both are far from the bound of one period.
 
-Each check has a self-test that must see it fail (``make
+Each check has self-tests that must see it fail (``make
 handoff-check-selftest``). The SDC check fails on the block's source
-constraints, which were delivered before and need the sign-off command's
-helper. The harness check fails on a copy of the slow view with one delay
-table of ``hrdata[0]`` raised by 100 ps (setup 129.8 ps worse at the top).
+constraints, which were delivered before and need a procedure of the sign-off
+command, and on a copy of the delivered function-mode file with the
+activation input budget lowered from 400 to 390 ps. The harness check fails
+on a copy of the slow view with the clock-to-output arc of ``hrdata[0]``
+100 ps late, which the top reads as less slack, and on one with the setup arc
+of ``act_tvalid`` 30 ps short, which it reads as more.
 
 These make targets build the layout. Each stage runs only when its inputs
 have changed.
@@ -180,7 +201,7 @@ Clock        Pin          Period         Latency inside the block
 ===========  ===========  =============  ==============================================
 ``npu_clk``  north,       943 ps (shift  insertion delay 310.6 ps and skew 51.1 ps at
              centre, M5   10 ns)         the slow corner, the nine macros included,
-                                         in run R09 (target 300 ps and 60 ps, limit
+                                         in run R10 (target 300 ps and 60 ps, limit
                                          350 ps and 80 ps)
 ``hclk``     north,       2.5 ns (shift  no target beyond the AHB port budgets
              centre, M5   10 ns)
@@ -288,7 +309,7 @@ accesses get ERROR.
 Measured and not measured
 =========================
 
-Run R09, the release run of Release 1.0 (commit ``1dd6348``), measured what the
+Run R10, the release run of Release 1.0, measured what the
 sign-off command checks on the routed block: timing in both modes at every
 corner with extracted parasitics (setup +13.6 ps, hold +5.8 ps), the port
 budgets with 19.8 ps of port skew, a static IR drop of 1.56% per rail,
