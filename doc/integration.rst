@@ -96,8 +96,8 @@ both corners, with the reference pins within 0.14 ps of the mean. The check
 lists two warnings with their text and reason, and both appeared: the session
 reads no LEF, and the tap cells have no timing view.
 
-Second, a small top level is built from the abstract, both Liberty views and
-the delivered SDC files alone. The block is placed at 25.92 um from each edge
+Second, a small top level is built from the abstract and both Liberty views
+alone, and constrained from the delivered SDC files. The block is placed at 25.92 um from each edge
 of a 243.648 x 200.340 um die, a whole number of track pitches of every layer,
 so that its pins lie on the top's tracks. Each signal pin is wired to a top
 port on its own edge, in line with it and on its layer (67 west, 67 east, 93
@@ -309,7 +309,7 @@ accesses get ERROR.
 Measured and not measured
 =========================
 
-Run R10, the release run of Release 1.0, measured what the
+Run R10, the release run of Release 1.0 (commit ``09ef014``), measured what the
 sign-off command checks on the routed block: timing in both modes at every
 corner with extracted parasitics (setup +13.6 ps, hold +5.8 ps), the port
 budgets with 19.8 ps of port skew, a static IR drop of 1.56% per rail,

@@ -18,6 +18,7 @@ R06   144f9da     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0   
 R07   91c9e43     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R08   cf4cfe2     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R09   dd6c20c     GDS, release sign-off   +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
+R10   09ef014     GDS, release sign-off   +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -28,9 +29,9 @@ leakage recovery stage that swaps every cell with the slack for it, and passed a
 R05's layout from a fresh clone with ``make signoff`` and gave the same figures, which are now
 in ``runs/signoff.csv``. R07 is the same rebuild at the commit that added the scan_exit run,
 and R08 at the commit that added the planted faults and the bench's new checks. R09 was the
-first release run, with ``--release`` and the hand-off checks, and R10 repeated it after a review
-of its hand-off checks and records.
+first release run, with ``--release`` and the hand-off checks, and R10, the release run of Release 1.0,
+repeated it after a review of its hand-off checks and records.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
-``r07_final_signoff.rst``, ``r08_faults_signoff.rst`` and ``r09_release.rst``.
+``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst`` and ``r10_release.rst``.

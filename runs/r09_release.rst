@@ -59,14 +59,14 @@ Every layout, timing, power and IR figure equals R05's: 51.71 mW, 1.56% IR drop,
 delay 310.6 ps and skew 51.1 ps with the macros, 84.5% RVT and 3.8% SLVT.
 
 The hand-off checks gave these results. Both SDC files read alone at SS and FF with no error,
-two warnings, both listed with their reasons, and ``htrans[0]`` as the only untimed endpoint, and every port kept its
-budget, counted from reference pins within 0.14 ps of the mean arrival. The harness placed the
-block at 25.92 um inside a 243.648 x 200.340 um die, wired 246 pins to top ports on their own
-edges (67 west, 67 east, 93 north, 19 south), and laid 20 M9 straps on the block's. Both
-supplies reached the block and the router left no marker. Every compared port lay within
-+12 and -60 ps of the flat timing in both modes at both corners, with the worst setup
-difference -40.9 ps at ``scan_out[7]`` and the worst hold difference +11.0 ps at
-``hrdata[13]``, both at SS. ``npu_rst_n`` is not compared (integration notes).
+two warnings, both listed with their reasons, and ``htrans[0]`` as the only untimed endpoint,
+and every port kept its budget, counted from reference pins within 0.14 ps of the mean arrival.
+The harness placed the block at 25.92 um inside a 243.648 x 200.340 um die, wired 246 pins to
+top ports on their own edges (67 west, 67 east, 93 north, 19 south), and laid 20 M9 straps on
+the block's. Both supplies reached the block and the router left no marker. Every compared port
+lay within +12 and -60 ps of the flat timing in both modes at both corners, with the worst setup
+difference -40.9 ps at ``scan_out[7]`` and the worst hold difference +11.0 ps at ``hrdata[13]``,
+both at SS. ``npu_rst_n`` is not compared (integration notes).
 
 The harness applies the 5% derates to the views' arcs, as to any cell. A probe on views of
 the same layout, made while the check was written, set their derate to 1.0 at the top, and
