@@ -93,9 +93,11 @@ include tools/equivalence.mk
 
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/eco1.mk
 
-# Sign-off: the whole flow, the sign-off command, and the project's own checks of what it does
-# not measure. Each step runs even when an earlier one fails, and the target fails if any did.
+# Sign-off: the whole flow, the ECO on its final layout, the sign-off command on both, and the
+# project's own checks of what it does not measure. Each step runs even when an earlier one
+# fails, and the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/dsc_engine
 VT_STAGES = 3_place 4_cts 5_route 6_final
 .PHONY: signoff vt-report
@@ -108,8 +110,9 @@ vt-report: $(FLOW_DIR)/6_final.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-signoff: finish picture handoff
+signoff: finish picture handoff eco1-syn eco1-finish eco1-picture eco1-handoff
 	@status=0; \
+	echo "== release 1.0 layout"; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clocks || status=1; \
 	$(MAKE) --no-print-directory vt-report || status=1; \
@@ -118,5 +121,8 @@ signoff: finish picture handoff
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	echo "== ECO 1 layout"; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status

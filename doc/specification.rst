@@ -94,7 +94,8 @@ Requantization  ``requant``         four-stage requantization pipe, instanced tw
 
 The wrappers ``sram_256x64``, ``sram_256x32``, ``sram_256x128``,
 ``clock_gate``, ``sync_2ff`` and ``reset_sync`` hold the kit cells and macros,
-each in one place.
+each in one place. ECO 1 adds the wrapper ``sram_clock_gate``, which exists
+only in the patched copy of the RTL (see `ECO 1: SRAM clock gates`_).
 
 P is the sizing parameter ``OUTS_PER_PASS``, the number of pointwise outputs
 per pass. The RTL is built and verified for P = 8 only, and ``pw_unit`` stops
@@ -373,7 +374,99 @@ depthwise ones run on the plain clock because they never stall. The first
 trial synthesis has 168 clock gates. Every SRAM wrapper drives the macro's
 ``ce_in`` with ``ce & ~scan_en``, which holds the chip enables low during
 shift. Read data is valid in the cycle
-after ``ce`` and only then.
+after ``ce`` and only then. After ECO 1 the clocks of the SRAM macros are gated
+as well (see `ECO 1: SRAM clock gates`_).
+
+ECO 1: SRAM clock gates
+=======================
+
+In Release 1.0 every SRAM macro is clocked by npu_clk without a gate, and the
+macros' Liberty views charge energy on every clock edge, whether the macro is
+accessed or not. ECO 1 gives each of the nine macros a clock gate. The change
+is made as an ECO on the released routed layout. The RTL change is the patch
+eco/eco1.patch, which the build applies to a copy of rtl/, and rtl/ itself
+stays as released.
+
+Each SRAM wrapper clocks its macro through a new wrapper, ``sram_clock_gate``,
+which holds the kit cell ICGx8DC_ASAP7_75t_L (instance ``u_clock_gate`` in the
+SRAM wrapper, and ``u_icg`` inside it). The gate's enable is the SRAM wrapper's
+``ce`` input, so the gate opens in the cycles that read or write the macro and
+in no others. The enables of the nine macros are listed below, as the RTL
+defines them.
+
+==============================================  ================  =======================================================
+Wrapper instance                                Wrapper           Enable (``ce``)
+==============================================  ================  =======================================================
+``u_act_input/u_row_sram0`` to ``u_row_sram2``  ``sram_256x64``   ``sram_ce[row] = row_read_enable[row] || sram_we[row]``
+``u_ctrl/u_param_sram``                         ``sram_256x64``   ``prm_ce = param_ce | dw_prm_req | pw_prm_req``
+``u_bank_arbiter/u_bank0`` to ``u_bank3``       ``sram_256x32``   ``bank_ce[b] = bank_read[b] | slot_valid[b]``
+``u_pw/u_weight_sram``                          ``sram_256x128``  ``sram_ce = wgt_host_ce | weight_read``
+==============================================  ================  =======================================================
+
+Every enable comes from registers through at most a few gates. The ECO adds no
+register, and the scan chains are unchanged.
+
+The macro's ``ce_in`` stays ``ce & ~scan_en``. In scan shift a macro can
+therefore receive clock edges, in cycles where ``ce`` happens to be high, but
+never an access. This is why the gate's test enable is tied low and why its
+enable has no ``scan_en`` term. Such a term would put the
+path from the ``scan_en`` input port, which is the worst ``ce_in`` setup path
+of Release 1.0, onto the gate's enable, where the gate's clock pin sees the
+clock about one buffer earlier than the macro's pin.
+
+Gate cell
+---------
+
+The wrappers' own gate, ICGx2, is too weak for a macro clock pin. In the
+layout the gate takes the place of the macro's own clock buffer (a BUFx12f per
+macro). The weight SRAM's clock also passed through three delay buffers that
+served it alone, and the ECO takes out the last of them, because every gate
+cell tried is slower than the buffer that it replaces. Trial ECO runs on the
+released layout, each with that delay buffer taken out, measured the macros'
+clock arrival at the slow corner and the worst hold at the fast corner before
+any repair. Release 1.0 has a mean macro arrival of 282.2 ps.
+
+==============  ========================  ===================  ==================
+Gate cell       Mean macro arrival (ps)   Change (ps)          Worst hold at FF
+==============  ========================  ===================  ==================
+ICGx2           334.3                     +52.1                -14.2 ps
+ICGx5           301.8                     +19.6                -0.9 ps
+ICGx5p33DC      296.0                     +13.8                +2.6 ps
+ICGx8DC         288.8                     +6.6                 +5.5 ps
+==============  ========================  ===================  ==================
+
+ICGx2 also gives the weight SRAM's clock pin a 160 ps edge at the slow corner.
+ICGx8DC has the same footprint as ICGx5p33DC, and it is used because it holds
+the macros' clock arrival closest to that of Release 1.0. The macro inputs
+whose hold at the fast corner then falls under the release's own routed margin
+of 7 ps get a buffer each.
+
+Read data
+---------
+
+A macro's read data (``rd_out``) is valid in the cycle after a read, and the
+design reads it only in that cycle. This rule is unchanged. With the gate, a
+macro sees no clock edge in a cycle without an access, and ``rd_out`` now holds
+until the next access. The design must still not rely on this, because the rule
+is the macro's and the next access replaces the data.
+
+Known weakness
+--------------
+
+The testbench's SRAM models return a changing pattern on a clock edge without
+``ce_in``, to expose a design that uses read data later than the cycle after a
+read. With gated clocks the models no longer see such an edge in function mode,
+and this check goes quiet. The bench would not catch a design that read
+``rd_out`` later than the cycle after the read. The bench and its models are
+locked for this release and cannot be changed.
+
+Power
+-----
+
+The power figures of the ECO are given in the README, section Release 1.1.
+Note that the macros' views charge a clock edge alike whether the macro is
+selected or not. A compiled memory spends far less on a deselected cycle, so
+the saving that the views show is larger than a real memory would give.
 
 Floorplan
 =========
