@@ -18,13 +18,14 @@ ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO
         eco1-checks eco1-handoff-check signoff-eco1
 
 # Patched copy of the RTL
-# It is made again on every call, because a planted fault edits rtl/ in place. Its design list
-# names the patched RTL and the bench at its own place, which the ECO does not change.
+# It is checked on every call, because a planted fault edits rtl/ in place, and only files whose
+# content changed are written. Its design list names the patched RTL, and the bench at its own
+# place, which the ECO does not change.
 eco1-src:
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl design.json $(ECO1_SRC)/
-	@patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
-	@python3 scripts/patched_design.py $(ECO1_SRC)/design.json --root $(ECO1_SRC) --out $(ECO1_DESIGN)
+	@rm -rf $(ECO1)/staging && mkdir -p $(ECO1)/staging
+	@cp -r rtl design.json $(ECO1)/staging/
+	@patch -s -p1 -d $(ECO1)/staging < eco/eco1.patch
+	@python3 scripts/patched_design.py --staging $(ECO1)/staging --root $(ECO1_SRC) --out $(ECO1_DESIGN)
 
 # Synthesis of the patched RTL, with the release's script and settings
 eco1-syn: eco1-src
@@ -182,3 +183,19 @@ eco1-checks:
 # Sign-off of the ECO's configuration, after the release's
 signoff-eco1: eco1-syn eco1-finish eco1-picture eco1-handoff
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Workload power over the layer's own window, on the release's layout and on the ECO's
+# The workload run of the bench ends its SRAM loads and starts the layer at 31,956.332 ns, and
+# sees the layer done at 55,938.832 ns (its own log). Each configuration is read unchanged,
+# through an include that adds only the sign-off command's power window.
+POWER_WINDOW_NS = 31956.332 55938.832
+POWER_WINDOW_DIR = $(BUILD)/power_window
+.PHONY: power-window
+power-window: eco1-syn eco1-finish finish
+	@mkdir -p $(POWER_WINDOW_DIR)
+	@status=0; for config in $(TOP) $(TOP)_eco1; do \
+	  printf 'include = "signoff/%s.toml"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n' $$config $(POWER_WINDOW_NS) \
+	    > $(POWER_WINDOW_DIR)/$${config}_layer.toml; \
+	  signoff run $(POWER_WINDOW_DIR)/$${config}_layer.toml --only power -j $(THREADS) \
+	    --out $(BUILD)/signoff/$${config}_layer || status=1; \
+	done; exit $$status
