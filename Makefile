@@ -124,5 +124,8 @@ signoff: finish picture handoff eco1-syn eco1-finish eco1-picture eco1-handoff
 	echo "== ECO 1 layout"; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	echo "== power by part, whole workload and layer window, both layouts"; \
+	$(MAKE) --no-print-directory power-window || status=1; \
+	$(MAKE) --no-print-directory power-parts || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status

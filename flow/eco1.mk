@@ -199,3 +199,13 @@ power-window: eco1-syn eco1-finish finish
 	  signoff run $(POWER_WINDOW_DIR)/$${config}_layer.toml --only power -j $(THREADS) \
 	    --out $(BUILD)/signoff/$${config}_layer || status=1; \
 	done; exit $$status
+
+# Power by part for each run above: the whole workload and the layer's window, before and after
+POWER_LIBS = $(foreach master,$(SRAM_MASTERS),--lib $(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+.PHONY: power-parts
+power-parts:
+	@status=0; \
+	for run in $(TOP):$(FLOW_DIR) $(TOP)_layer:$(FLOW_DIR) $(TOP)_eco1:$(ECO1_FLOW_DIR) $(TOP)_eco1_layer:$(ECO1_FLOW_DIR); do \
+	  python3 scripts/power_parts.py $(BUILD)/signoff/$${run%%:*} --netlist $${run#*:}/6_final.v $(POWER_LIBS) \
+	    --label $${run%%:*} --json $(BUILD)/signoff/$${run%%:*}.power_parts.json || status=1; \
+	done; exit $$status
