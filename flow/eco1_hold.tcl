@@ -10,7 +10,7 @@ foreach corner {slow fast} { read_spef -corner $corner $flow_dir/eco1_1_gates.sp
 set block [ord::get_db_block]
 
 # Mend hold at the macros' inputs
-# The gates clock the macros up to 9 ps later than the release did, which takes as much from
+# The gates clock the macros up to 10 ps later than the release did, which takes as much from
 # hold at the macros' inputs. The release's routed hold at FF was 6.7 ps in this flow, so each
 # macro input under 7 ps gets a buffer of its own in front of it. The flow's repair is not used
 # here, because it rebuffered about a thousand nets for four endpoints.
