@@ -8,7 +8,9 @@ pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Findings R1
 to R10 come from the first review, and cases S1 to S4 from a second review of
 the plan. Rows B1 to B4 record behaviour that the built design settled
-differently from the plan. Every fix below is part of the specification.
+differently from the plan. Rows E1 to E5 come from the same kind of review of
+ECO 1, the SRAM clock gates of Release 1.1, before its first script. Every fix
+below is part of the specification.
 
 The last column names the testbench run (``+test=NAME`` with its seed), the
 project's own script or the layout run that covers each row. Their results are
@@ -144,6 +146,42 @@ B4   ``res_tlast`` had no reset and was      minor     ``res_tlast`` has a synch
      unknown after reset until the first                                                       control output known after
      result beat, which the four-state                                                         reset)
      reset check found.
+E1   The wrappers' ICGx2 gate cannot drive   serious   The gate is ICGx8DC, of the same        Trial ECO runs on the released
+     a macro clock pin. In a trial ECO on              footprint as ICGx5p33DC, in the place   layout (four gate cells), the
+     the released layout it gave the weight            of the macro's BUFx12f. The weight      ECO's own clock report, and
+     SRAM's 27 fF pin a 160 ps edge at SS,             SRAM loses the one delay buffer that    the sign-off command's clocks
+     moved the macros' mean clock arrival              served it alone. The mean macro         and slack checks in run R11
+     from 282.2 to 334.3 ps, and left hold             arrival is 288.8 ps, and each macro
+     at FF at -14.2 ps. ICGx5 still moved              input whose hold at FF fell under 7 ps
+     it to 301.8 ps.                                   gets a buffer.
+E2   A gate enable of ``ce & ~scan_en``      serious   The enable is ``ce`` alone, from        Flow timing of the ECO's final
+     puts the ``scan_en`` input's path, the            registers through a few gates. The      layout (worst enable setup
+     release's worst ``ce_in`` setup, on               macro's ``ce_in`` keeps ``ce &          +27.2 ps at SS), sign-off
+     the gate, whose clock pin sees the                ~scan_en``, so the test enable is tied  slack and equivalence in run
+     clock a buffer earlier and whose setup            low.                                    R11
+     is 88 ps. Bank 2's enable would arrive
+     at 1,086.4 ps against a required time
+     of 1,062.6 ps, about -24 ps.
+E3   Signing off the ECO in the release's    serious   The ECO has its own configuration,      Runs R11 and R12 on both
+     configuration would compare the gated             which includes its own locked limits,   configurations, ``frozen``
+     netlist with the ungated synthesis,               names the patched copy, its synthesis   with 10 exceptions
+     and lose the release's own sign-off.              and the ECO's layout, and freezes
+                                                       ports, pins, pin order, outline and
+                                                       placement against the release's final
+                                                       DEF. Each planted fault rebuilds the
+                                                       patched copy. The release's
+                                                       configuration is unchanged.
+E4   The flow's power report gives every     moderate  Power by part comes from the sign-off   ``make power-window`` and
+     clock pin two edges a period, gated or            command's figures and per-instance      ``make power-parts`` on runs
+     not, so it shows no saving. The layer             report only, for the whole workload     R10 and R11
+     also fills only about 40% of the                  and for the layer's own window, with
+     workload run, so a whole-run figure is            the macros' clock-edge energy counted
+     not the saving during a layer.                    from the views.
+E5   The project's own checks read the       moderate  ``make eco1-checks`` runs the clock,    ``make eco1-checks`` in runs
+     release's build folders, so they would            Vt mix, utilization, scan, reset and    R11 and R12
+     pass on the release while the ECO's               hand-off checks on the ECO's own
+     layout, netlist and views go                      files, and ``make signoff`` runs it.
+     unchecked.
 ===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the

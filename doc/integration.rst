@@ -13,9 +13,12 @@ sections Floorplan and Clocking and resets.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final layout of the flow and
-copies it into build/handoff. It also prints the npu_clk insertion delay and
-skew of the final layout.
+Release 1.1 is the block as ECO 1 left it, with a clock gate at each SRAM
+macro (Vetchling-DSC specification, section ECO 1: SRAM clock gates). ``make
+eco1-handoff`` builds its views from the ECO's final layout into
+build/eco1/handoff, and ``make handoff`` still builds the views of Release 1.0
+into build/handoff. Both print the npu_clk insertion delay and skew of their
+layout. The views below are those of either release.
 
 ==========================  ==============================================================
 View                        Contents
@@ -74,6 +77,33 @@ and a pin, and the script that writes the abstract stops if it finds another.
 You can therefore lay your M9 straps on the block's straps and join them
 there, which the obstruction that the writer puts on every layer in use would
 forbid.
+
+What Release 1.1 changes
+------------------------
+
+The outline, the pins, their order and shapes, the supply straps and every
+cell of Release 1.0 but ten stay where they were, as the sign-off command's
+``frozen`` check shows. ``make eco1-handoff`` compares the two abstracts byte
+for byte, and they are equal, so a top-level floorplan, pin assignment and
+power grid made for Release 1.0 take Release 1.1 unchanged. The two SDC files
+differ only in their header comment, and their reference pins are the same.
+The reference pins' arrivals in the table above moved by at most 0.06 ps.
+
+These views change:
+
+* The netlist has nine ICGx8DC clock gates, nine enable cells, nine tie cells
+  and three hold buffers more, and nine BUFx12f clock buffers and one delay
+  buffer less. Its Vt mix is unchanged at 84.5% RVT and 3.8% SLVT.
+* The GDS, the SPEF and both Liberty views are written from the ECO's layout.
+  Port timing moved by about a picosecond, because the clock nets above the
+  gates were routed again.
+* The workload power falls from 51.7 mW to 29.5 mW, nearly all of it from the
+  macros' clock-edge energy in their views, which a real memory would not
+  spend in full on a cycle without access. The macro power figures below, which
+  the IR-drop analysis uses, are unchanged.
+
+The macros' clock pins now see the clock through the gates, so a macro is
+clocked only in cycles that access it. Nothing at the block's ports changes.
 
 Checking the views
 ==================
@@ -308,6 +338,14 @@ accesses get ERROR.
 
 Measured and not measured
 =========================
+
+Run R11 measured Release 1.1 on the ECO's layout with the sign-off command:
+setup +12.3 ps and hold +4.8 ps in both modes, 19.9 ps of port skew, a static
+IR drop of 0.78% per rail and 29.5 mW at the workload activity, with DRC, LVS,
+equivalence, crossings and the ``frozen`` comparison with Release 1.0. The
+final netlist holds 84.5% RVT and 3.8% SLVT, and utilization after routing is
+57.2%. The same run checked Release 1.1's views as described under Checking
+the views, with the same results as Release 1.0's within a picosecond.
 
 Run R10, the release run of Release 1.0 (commit ``09ef014``), measured what the
 sign-off command checks on the routed block: timing in both modes at every

@@ -445,10 +445,19 @@ Read data
 ---------
 
 A macro's read data (``rd_out``) is valid in the cycle after a read, and the
-design reads it only in that cycle. This rule is unchanged. With the gate, a
-macro sees no clock edge in a cycle without an access, and ``rd_out`` now holds
-until the next access. The design must still not rely on this, because the rule
-is the macro's and the next access replaces the data.
+design reads it only in that cycle. The gate keeps this true. A read holds
+``ce`` high in its cycle, so the gate's latch is open while the clock is low
+and passes the next rising edge, at which the macro takes the address and
+then drives the data. In the following cycle the data is valid, whether or
+not the gate opens again. Only that cycle is guaranteed, because the next
+edge that reaches the macro belongs to its next access, which replaces the
+data. Between accesses the macro now sees no edge, so ``rd_out`` holds its
+last value, but the design must not rely on that, since the rule is the
+macro's.
+
+The enable's timing is that of ``ce``. Every enable starts at registers, and
+the worst setup at a gate's enable is +27.2 ps at the slow corner in run R11
+(``u_row_sram2``), against +13.6 ps for the worst path of Release 1.0.
 
 Known weakness
 --------------
