@@ -64,8 +64,11 @@ From the sign-off report of the ECO's configuration::
     SIGNOFF FAIL dsc_engine_eco1 (not signed off): 30 passed; failed: record; not applicable:
       antenna, rebuilt, levels
 
-``record`` failed only because ``runs/signoff.csv`` had no rows of the ECO, and the run with
-``--record`` wrote them. From ``make eco1-checks``::
+``record`` failed only because ``runs/signoff.csv`` had no rows of the ECO. The run with
+``--record`` wrote 15 figures and gave the same results::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dsc_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record From ``make eco1-checks``::
 
     insertion delay 310.6 ps (limit 350)
     skew 51.1 ps with macros, 51.1 ps registers alone (limit 80)

@@ -14,3 +14,18 @@ dsc_engine,setup_slack_ns,0.013562
 dsc_engine,synth_cells,50879
 dsc_engine,timed_endpoints,67173
 dsc_engine,wire_length_um,359245
+dsc_engine_eco1,bench_dense_row_cycles,2049
+dsc_engine_eco1,bench_sparse_row_cycles,1025
+dsc_engine_eco1,cell_area_um2,9760.95
+dsc_engine_eco1,core_area_um2,27032
+dsc_engine_eco1,die_area_um2,28483.5
+dsc_engine_eco1,excepted_endpoints,1608
+dsc_engine_eco1,exceptions,12
+dsc_engine_eco1,hold_slack_ns,0.004761
+dsc_engine_eco1,max_delays_ns,0.943
+dsc_engine_eco1,period_ns,0.943
+dsc_engine_eco1,power_mw,29.4618
+dsc_engine_eco1,setup_slack_ns,0.012275
+dsc_engine_eco1,synth_cells,49766
+dsc_engine_eco1,timed_endpoints,67191
+dsc_engine_eco1,wire_length_um,359775
