@@ -339,13 +339,15 @@ accesses get ERROR.
 Measured and not measured
 =========================
 
-Run R11 measured Release 1.1 on the ECO's layout with the sign-off command:
+Run R12, the release run of Release 1.1 (commit ``df7a700``), measured it on
+the ECO's layout with the sign-off command:
 setup +12.3 ps and hold +4.8 ps in both modes, 19.9 ps of port skew, a static
 IR drop of 0.78% per rail and 29.5 mW at the workload activity, with DRC, LVS,
 equivalence, crossings and the ``frozen`` comparison with Release 1.0. The
 final netlist holds 84.5% RVT and 3.8% SLVT, and utilization after routing is
 57.2%. The same run checked Release 1.1's views as described under Checking
-the views, with the same results as Release 1.0's within a picosecond.
+the views, with the same results as Release 1.0's within a picosecond, and it
+signed off Release 1.0's layout again with R10's figures.
 
 Run R10, the release run of Release 1.0 (commit ``09ef014``), measured what the
 sign-off command checks on the routed block: timing in both modes at every

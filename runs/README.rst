@@ -20,6 +20,7 @@ R08   cf4cfe2     GDS, whole sign-off     +13.6 ps     0         +5.8 ps    0   
 R09   dd6c20c     GDS, release sign-off   +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R10   09ef014     GDS, release sign-off   +13.6 ps     0         +5.8 ps    0         0         59.4k  57.2%
 R11   93cbf4d     ECO 1 GDS, sign-off     +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
+R12   df7a700     ECO 1 release sign-off  +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -33,9 +34,10 @@ and R08 at the commit that added the planted faults and the bench's new checks. 
 first release run, with ``--release`` and the hand-off checks, and R10, the release run of Release 1.0,
 repeated it after a review of its hand-off checks and records. R11 applied ECO 1, the SRAM clock
 gates, to R10's layout and signed it off in the ECO's own configuration, which passed every check
-but the record, whose rows R11 then wrote.
+but the record, whose rows R11 then wrote. R12, the release run of Release 1.1, rebuilt both
+layouts from a fresh clone and gave SIGNOFF PASS for both configurations, with R11's figures.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
-``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst``, ``r10_release.rst`` and
-``r11_eco1.rst``.
+``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst``, ``r10_release.rst``,
+``r11_eco1.rst`` and ``r12_release_1_1.rst``.
