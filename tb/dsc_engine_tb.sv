@@ -626,6 +626,7 @@ module dsc_engine_tb;
           hresetn = 1'b0;
           if (data >= 0) begin
             x_abort[data] = 1'b1;
+            if (low_param_read(xq[data])) prm_unknown = 1'b1;
             data = -1;
           end
           first_error = 1'b0;
@@ -682,6 +683,7 @@ module dsc_engine_tb;
               fail($sformatf("IDLE or BUSY transfer at %h did not get a zero-wait OKAY", xq[data].addr));
             x_rdata[data] = sampled_rdata;
             x_err[data] = sampled_resp;
+            if (!sampled_resp && low_param_read(xq[data])) prm_expected++;
             x_t_done[data] = $realtime;
             ahb_completed++;
             first_error = 1'b0;
@@ -695,6 +697,7 @@ module dsc_engine_tb;
               fail($sformatf("AHB transfer to %h (write %0b) hangs: hreadyout low for %0d cycles",
                              xq[data].addr, xq[data].write, x_waits[data]));
               x_abort[data] = 1'b1;
+              if (low_param_read(xq[data])) prm_unknown = 1'b1;
               data = -1;
             end
           end
@@ -796,6 +799,43 @@ module dsc_engine_tb;
   bit           sh_weight_known [0:255];
   logic [63:0]  sh_param [0:255];
   bit           sh_param_known [0:255];
+
+  // ---------------------------------------------------------------------------
+  // Parameter SRAM reads of words 0 to 191, counted by its model
+  // ---------------------------------------------------------------------------
+
+  // Each depthwise group reads 8 tap words and 4 requantization words, and the host's reads come
+  // on top. A window with an npu reset or an aborted host read is taken as the new start.
+  longint prm_expected = 0;
+  bit     prm_unknown = 1'b1;
+  int     prm_judged = 0;
+  int     prm_restarts = 0;
+
+  function automatic bit low_param_read(input xfer_t xfer);
+    return xfer.sel && xfer.trans[1] && !xfer.write && xfer.addr[15:11] == 5'b00010 && xfer.addr[10:3] < 8'd192;
+  endfunction
+
+  function automatic longint layer_param_reads(input logic [31:0] layer_word);
+    return 12 * 2 * longint'(layer_word[2:0] + 1) * longint'(layer_word[20:16]);
+  endfunction
+
+  always @(negedge npu_rst_n) prm_unknown = 1'b1;
+
+  function automatic void param_reads_check(input string what);
+    longint seen;
+    seen = sram_model_pkg::param_unit_reads;
+    if (sram_model_pkg::param_models != 1) begin
+      fail($sformatf("%s: %0d parameter SRAM models found, expected 1", what, sram_model_pkg::param_models));
+    end else if (prm_unknown) begin
+      prm_restarts++;
+    end else if (seen != prm_expected) begin
+      fail($sformatf("%s: the parameter SRAM made %0d reads of words 0 to 191, expected %0d", what, seen, prm_expected));
+    end else begin
+      prm_judged++;
+    end
+    prm_expected = seen;
+    prm_unknown = 1'b0;
+  endfunction
 
   function automatic logic [15:0] weight_addr(input int word, input int lane);
     return 16'(16 * word + 4 * lane);
@@ -1141,6 +1181,7 @@ module dsc_engine_tb;
     do_ahb_write(A_CTRL, 32'h0000_0001, err);
     lay_start_hi[k] = npu_cycle;
     if (err) fail($sformatf("case %s: CTRL start got ERROR", lay_name[k]));
+    else prm_expected += layer_param_reads(lay_word[k]);
     note($sformatf("case %s: layer started", lay_name[k]));
   endtask
 
@@ -1194,6 +1235,7 @@ module dsc_engine_tb;
       fail($sformatf("case %s: layer finished with %0d of its %0d input beats accepted", lay_name[k],
                      act_rd - lay_act_start[k], lay_act_end[k] - lay_act_start[k]));
     if (tlast_state == 2) tlast_state = 1;
+    param_reads_check($sformatf("case %s", lay_name[k]));
 
     // Counters after the layer
     xclear();
@@ -1543,6 +1585,7 @@ module dsc_engine_tb;
     repeat (8) @(posedge npu_clk);
     checks_on = 1'b1;
     wait_engine_ready("start-up");
+    param_reads_check("start-up");
     check_reset_values("reset values");
     tlast_state = 0;
     note("both resets applied and released");
@@ -2917,6 +2960,9 @@ module dsc_engine_tb;
     wait (test_done);
     idle_hclk(20);
     if (exp_rd != exp_limit || exp_wr != exp_limit) fail("results still due at the end of the test");
+    param_reads_check("end of the test");
+    note($sformatf("parameter SRAM reads of words 0 to 191 matched in %0d windows, %0d restarted after a reset or an aborted read",
+                   prm_judged, prm_restarts));
     note($sformatf("activation beats were offered to the idle engine in %0d cycles, none taken", act_idle_offers));
     wait (fail_count == errors);
     if (errors == 0) $display("BENCH PASS");

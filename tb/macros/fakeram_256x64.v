@@ -1,24 +1,50 @@
 // Row and parameter SRAM model
 `timescale 1ns/1ps
 
+// Counts kept by the parameter SRAM's model for the testbench
+package sram_model_pkg;
+  int     param_models = 0;
+  longint param_unit_reads = 0;
+endpackage
+
 module fakeram_256x64 (
-  output reg  [63:0] rd_out,
-  input       [7:0]  addr_in,
-  input              we_in,
-  input       [63:0] wd_in,
-  input              clk,
-  input              ce_in
+  output reg  [63:0]  rd_out,
+  input       [7:0]   addr_in,
+  input               we_in,
+  input       [63:0]  wd_in,
+  input               clk,
+  input               ce_in
 );
 
   reg [63:0] mem [0:255];
   integer i;
+  longint edges = 0;
+  realtime valid_ns = 0.0;
+  bit is_param = 1'b0;
+
+  // Take the design's clock period from the run's plusargs
+  initial begin
+    realtime period;
+    string path;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      valid_ns = 1.5 * period;
+    end else begin
+      $error("%m: no +period_ns, so read data cannot be aged");
+    end
+    path = $sformatf("%m");
+    for (int k = 0; k + 10 <= path.len(); k++) begin
+      if (path.substr(k, k + 9) == "param_sram") is_param = 1'b1;
+    end
+    if (is_param) sram_model_pkg::param_models++;
+  end
 
   // Write, or read with one cycle of latency
-  // Read data is defined only after a read cycle, so the model returns a
-  // pattern after a write or a cycle without ce_in to expose a design that
-  // uses it. The pattern is the inverted write data or a rotation of the last
-  // output.
+  // Read data is defined only in the cycle after a read, so the model returns a
+  // pattern after a write, after a cycle without ce_in, and once 1.5 periods
+  // have passed without a clock edge, as behind a clock gate. The pattern is the
+  // inverted write data or a rotation of the last output.
   always @(posedge clk) begin
+    edges = edges + 1;
     if (ce_in === 1'b1 && (^{we_in, addr_in}) === 1'bx) begin
       rd_out <= {64{1'bx}};
       if (we_in !== 1'b0)
@@ -28,11 +54,20 @@ module fakeram_256x64 (
       rd_out <= ~wd_in;
     end else if (ce_in === 1'b1) begin
       rd_out <= mem[addr_in];
+      if (is_param && addr_in < 8'd192) sram_model_pkg::param_unit_reads++;
+      fork
+        age_read(edges);
+      join_none
     end else if (ce_in === 1'b0) begin
       rd_out <= {rd_out[62:0], ~rd_out[63]};
     end else begin
       rd_out <= {64{1'bx}};
     end
   end
+
+  task automatic age_read(input longint edge_number);
+    #(valid_ns);
+    if (edges == edge_number) rd_out <= {rd_out[62:0], ~rd_out[63]};
+  endtask
 
 endmodule
