@@ -1999,6 +1999,86 @@ module dsc_engine_tb;
     read_expect(A_BUSY_CYC, value, "BUSY_CYCLES holds while idle");
     if (exp_rd != exp_wr) fail("results left over after the layer");
     note("accesses while busy checked");
+    busy_edge_commits();
+  endtask
+
+  // Parameter commits whose request is taken on the edges around the one that ends the layer. The
+  // request rises on the hclk edge that ends the commit's first data phase cycle, and the engine
+  // takes it in the cycle after its second npu_clk edge after that. The commit gets ERROR exactly
+  // when the last result beat is accepted on or after the third edge.
+  task automatic busy_edge_commits();
+    int k;
+    int word;
+    int offset;
+    int landed [0:3];
+    longint request_ps;
+    longint first_ps;
+    longint take_ps;
+    longint release_ps;
+    longint done_ps;
+    logic [63:0] word_before;
+    bit expect_error;
+    bit err;
+
+    read_case("mini");
+    load_case(1'b0, 0);
+    write_layer(c_layer[0]);
+    for (int j = 0; j < 4; j++) landed[j] = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      word = 100 + trial;
+      offset = trial % 4 - 1;
+      write_ok(param_addr(word, 0), 32'h6D00_0000 + trial, "parameter staging before the layer");
+      word_before = sh_param[word];
+      k = queue_case(-1, -1);
+      res_reserve = 1;
+      start_layer(k);
+
+      // Hold the last result beat until the chosen edge
+      while (!(exp_rd == lay_res_end[k] - 1 && res_tvalid === 1'b1)) @(posedge npu_clk);
+      idle_hclk(2 + trial % 3);
+      forever begin
+        request_ps = now_ps() - longint'(AHB_DRIVE * 1000.0) + 2 * HCLK_PS;
+        first_ps = request_ps + npu_phase_after(request_ps);
+        if (first_ps - request_ps >= 40 && first_ps - request_ps <= npu_period_ps - 40) break;
+        idle_hclk(1);
+      end
+      take_ps = first_ps + 2 * npu_period_ps;
+      release_ps = first_ps + longint'(offset) * npu_period_ps - npu_period_ps / 2;
+      fork
+        begin
+          #(real'(release_ps - now_ps()) / 1000.0);
+          res_reserve = 0;
+        end
+      join_none
+      xclear();
+      void'(xwr(param_addr(word, 1), 32'h6D01_0000 + trial));
+      ahb_batch();
+      err = x_err[0];
+      wait (lay_done[k]);
+      done_ps = longint'(lay_done_time[k] * 1000.0);
+      if (done_ps > take_ps - npu_period_ps / 2 - 1 && done_ps < take_ps + npu_period_ps / 2)
+        landed[1]++;
+      else if (done_ps > take_ps - 3 * npu_period_ps / 2 - 1 && done_ps < take_ps - npu_period_ps / 2)
+        landed[0]++;
+      else if (done_ps < take_ps)
+        landed[2]++;
+      else
+        landed[3]++;
+      expect_error = done_ps > take_ps - npu_period_ps / 2;
+      if (err != expect_error)
+        fail($sformatf("commit whose request is taken at %0d ps, last beat accepted at %0d ps: got %s, expected %s",
+                       take_ps, done_ps, response(err), response(expect_error)));
+      finish_layer(k, 100.0);
+      if (err) begin
+        expect_param_word(word, word_before, "parameter word of a commit that got ERROR at the end of a layer");
+      end else begin
+        sh_param[word] = {32'h6D01_0000 + trial, 32'h6D00_0000 + trial};
+        expect_param_word(word, sh_param[word], "parameter word of a commit that got OKAY at the end of a layer");
+      end
+    end
+    note($sformatf("commits around the end of a layer: the last beat fell on the taking edge %0d times, one edge before %0d times, earlier %0d and later %0d times",
+                   landed[1], landed[0], landed[2], landed[3]));
+    if (landed[0] == 0 || landed[1] == 0) fail("bench: no commit met the edges on either side of the one that ends the layer");
   endtask
 
   // ---------------------------------------------------------------------------
