@@ -2844,6 +2844,102 @@ module dsc_engine_tb;
     end
     note($sformatf("both resets over a pending write: the next write got OKAY %0d times and ERROR %0d times, each matching LAYER",
                    okay_count, error_count));
+    late_answer_sweep();
+  endtask
+
+  // Both resets clear a commit that the npu side, out of a short reset, still performs and
+  // answers after the clear. The npu reset is released around the edges on which the engine sees
+  // the request, at several phases between the clocks, and the next request follows the clear at
+  // once or a cycle later, so that a late answer meets it. That request must get its own answer.
+  task automatic late_answer_sweep();
+    int word;
+    int iter;
+    int performed;
+    int okay_count;
+    int error_count;
+    longint first_ps;
+    longint fall_ps;
+    logic [31:0] layer_value;
+    logic [31:0] value;
+    logic [127:0] prior;
+    logic [127:0] written;
+    logic [127:0] after;
+    bit abort [0:2];
+    bit err [0:2];
+    bit read_err;
+    logic [31:0] data [0:2];
+
+    iter = 0;
+    performed = 0;
+    okay_count = 0;
+    error_count = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int width_step = 0; width_step < 20; width_step++) begin
+        for (int length = 1; length <= 2; length++) begin
+          word = 128 + iter % 64;
+          write_ok(A_LAYER, 32'h0004_0022, "LAYER before both resets");
+          init_weight_word(word, {rand32(), rand32(), rand32(), rand32()});
+          prior = sh_weight[word];
+          written = {32'hCE00_0003 + 16 * iter, 32'hCE00_0002 + 16 * iter, 32'hCE00_0001 + 16 * iter,
+                     32'hCE00_0000 + 16 * iter};
+          for (int lane = 0; lane < 3; lane++) write_ok(weight_addr(word, lane), written[32*lane +: 32], "staging");
+
+          // The commit starts a bus cycle after this point and its request rises 7.5 ns after the
+          // edge. npu_rst_n falls half a period before the fifth npu_clk edge ahead of the first
+          // edge that sees the request, so the hclk side sees the reset in the request's cycle.
+          wait_hclk_phase(longint'(phase) * npu_period_ps / 8, 3 * HCLK_PS);
+          first_ps = now_ps() - longint'(AHB_DRIVE * 1000.0) + 3 * HCLK_PS;
+          first_ps += npu_phase_after(first_ps);
+          fall_ps = first_ps - 11 * npu_period_ps / 2;
+          pulse_delay = real'(fall_ps - now_ps()) / 1000.0;
+          pulse_width = 0.1 + 0.2 * width_step;
+          ->pulse_event;
+          idle_hclk(1);
+          layer_value = 32'h0000_0011 | ((1 + iter % 16) << 16);
+          xclear();
+          void'(xwr(weight_addr(word, 3), written[127:96]));
+          void'(xwr(A_LAYER, layer_value));
+          void'(xrd(A_LAYER));
+          hrst_xfer = 0;
+          hrst_delay = 2;
+          hrst_len = length;
+          ahb_batch();
+          for (int j = 0; j < 3; j++) begin
+            abort[j] = x_abort[j];
+            err[j] = x_err[j];
+            data[j] = x_rdata[j];
+          end
+          wait (npu_rst_n === 1'b1);
+          wait_engine_ready("after both resets over a commit");
+          read_value(A_LAYER, value, "LAYER after both resets");
+          read_weight_word(word, after, read_err);
+          if (read_err) fail($sformatf("iteration %0d: weight read-back after both resets got ERROR", iter));
+
+          // The commit is performed once or not at all, and each later access has its own answer
+          if (after !== prior && after !== written)
+            fail($sformatf("iteration %0d: weight word %0d is %h after both resets, neither the old nor the new value",
+                           iter, word, after));
+          if (after === written) performed++;
+          sh_weight[word] = after;
+          sh_weight_known[word] = 1'b1;
+          if (abort[1]) fail($sformatf("iteration %0d: the write after hresetn was aborted", iter));
+          if (!err[1] && value !== (layer_value & LAYER_MASK))
+            fail($sformatf("iteration %0d: write after both resets got OKAY but LAYER is %h, expected %h", iter, value,
+                           layer_value & LAYER_MASK));
+          if (err[1] && value === (layer_value & LAYER_MASK))
+            fail($sformatf("iteration %0d: write after both resets got ERROR but LAYER is %h (the write was performed)",
+                           iter, value));
+          if (!abort[2] && !err[2] && data[2] !== value)
+            fail($sformatf("iteration %0d: LAYER read after both resets returned %h, later %h", iter, data[2], value));
+          if (err[1]) error_count++;
+          else okay_count++;
+          iter++;
+        end
+      end
+    end
+    note($sformatf("%0d commits cleared by both resets: %0d performed, next write OKAY %0d times and ERROR %0d times",
+                   iter, performed, okay_count, error_count));
+    if (performed == 0) fail("bench: no commit cleared by both resets was performed");
   endtask
 
   // ---------------------------------------------------------------------------
