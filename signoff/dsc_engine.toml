@@ -75,8 +75,8 @@ modes = ["func"]
 reason = "npu_rst_n asserts the synchronizer's two asynchronous-clear flops at once and is released through them"
 
 # Faults
-# Each patch takes back the fix of a design review finding, and the bench must catch it. The
-# S2 hold-off is caught by the slave's own assertion, since no port-level check shows it.
+# Each of the first four patches takes back the fix of a design review finding. The fifth takes
+# the host's parameter SRAM read data a cycle late, which the SRAM models must show.
 [[fault]]
 patch = "tests/faults/no_snapshot_interlock.patch"
 fails = "bench"
@@ -91,4 +91,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/layer_while_busy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_param_read.patch"
 fails = "bench"

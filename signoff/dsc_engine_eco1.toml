@@ -83,9 +83,10 @@ modes = ["func"]
 reason = "npu_rst_n asserts the synchronizer's two asynchronous-clear flops at once and is released through them"
 
 # Faults
-# Each patch takes back the fix of a design review finding in rtl/, and the patched copy is made
-# again from it, so the bench runs on the ECO's RTL. The S2 hold-off is caught by the slave's own
-# assertion, since no port-level check shows it.
+# Each patch is planted in rtl/, and the patched copy is made again from it, so the bench runs on
+# the ECO's RTL. The first four take back the fix of a design review finding. The fifth takes the
+# host's parameter SRAM read data a cycle late, which only the SRAM models' ageing of read data
+# shows once the macro clocks are gated.
 [[fault]]
 patch = "tests/faults/no_snapshot_interlock.patch"
 build = "make eco1-src"
@@ -103,6 +104,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/layer_while_busy.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_param_read.patch"
 build = "make eco1-src"
 fails = "bench"
 
