@@ -9,8 +9,9 @@ corners, the clock and power plans, and the design's own hazards. Findings R1
 to R10 come from the first review, and cases S1 to S4 from a second review of
 the plan. Rows B1 to B4 record behaviour that the built design settled
 differently from the plan. Rows E1 to E5 come from the same kind of review of
-ECO 1, the SRAM clock gates of Release 1.1, before its first script. Every fix
-below is part of the specification.
+ECO 1, the SRAM clock gates of Release 1.1, before its first script. Rows V1
+and V2 record gaps of the testbench that two surviving mutants showed, closed
+in Release 1.2. Every fix below is part of the specification.
 
 The last column names the testbench run (``+test=NAME`` with its seed), the
 project's own script or the layout run that covers each row. Their results are
@@ -94,19 +95,20 @@ S1   Asserting ``npu_rst_n`` just before an  serious   Two plain npu_clk flops f
      its count, and the engine's
      synchronous-reset flops could take the
      reset in different cycles.
-S2   After a short npu reset, the next       serious   The slave never lowers ``req`` without  ``+test=reset_ack +seed=9``
-     access took the ERROR ``ack`` of the              its answer, ``ack`` has no reset, and   (96 variants, in which the
-     dropped request. A write raises                   after every fall of ``req`` the next    pending write gets ERROR and
-     ``req`` at 0 ns, the npu side is in               request waits at least 4 hclk cycles    is not performed and the next
-     reset from 1.0 ns to 7.30 ns, and the             and until the synchronized ``ack`` is   write gets OKAY and is
-     hclk side answers ERROR and drops                 low.                                    performed, and 72 variants of
-     ``req`` at 7.5 ns. The npu side still                                                     both resets over a pending
-     sees ``req`` and raises an ERROR                                                          write). The hold-off is shown
-     ``ack`` from 8.24 ns to 10.13 ns. The                                                     only by the slave's assertion
-     next write raises ``req`` at 12.5 ns                                                      ``request_held_off``
-     and takes that ``ack`` at 15 ns, so
-     the master gets ERROR while the write
-     is performed.
+S2   After a short npu reset, the next       serious   The slave never lowers ``req`` without  ``+test=reset_ack +seed=9``:
+     access took the ERROR ``ack`` of the              its answer, ``ack`` has no reset, and   96 variants of the pending
+     dropped request. A write raises                   after every fall of ``req`` the next    write, 72 of both resets over
+     ``req`` at 0 ns, the npu side is in               request waits at least 4 hclk cycles    it, and 320 of both resets
+     reset from 1.0 ns to 7.30 ns, and the             and until the synchronized ``ack`` is   clearing a commit that the npu
+     hclk side answers ERROR and drops                 low. Only both resets together clear a  side performs late. With the
+     ``req`` at 7.5 ns. The npu side still             request unanswered, and that case is    hold-off and its assertion
+     sees ``req`` and raises an ERROR                  the one the hold-off serves: an npu     ``request_held_off`` both
+     ``ack`` from 8.24 ns to 10.13 ns. The             side just out of its reset can still    removed, 14 of the 320 fail at
+     next write raises ``req`` at 12.5 ns              perform the cleared commit and answer   the scoreboard (the next write
+     and takes that ``ack`` at 15 ns, so               it OKAY one hclk cycle after the        takes the late OKAY, and the
+     the master gets ERROR while the write             clear.                                  LAYER read after it takes that
+     is performed.                                                                             write's answer and returns
+                                                                                               stale data).
 S3   The input row count of a layer was not  serious   A layer takes stride x R + 2 input      ``+test=backpressure +seed=5``
      defined. Stride 2 with 8 output rows              rows, the last is discarded at stride   (stride2, then workload),
      needs 17 input rows, but a tile buffer            2, and no beat is accepted while idle   ``+test=random +seed=10`` and
@@ -158,10 +160,12 @@ E2   A gate enable of ``ce & ~scan_en``      serious   The enable is ``ce`` alon
      puts the ``scan_en`` input's path, the            registers through a few gates. The      layout (worst enable setup
      release's worst ``ce_in`` setup, on               macro's ``ce_in`` keeps ``ce &          +27.2 ps at SS), sign-off
      the gate, whose clock pin sees the                ~scan_en``, so the test enable is tied  slack and equivalence in run
-     clock a buffer earlier and whose setup            low.                                    R11
-     is 88 ps. Bank 2's enable would arrive
-     at 1,086.4 ps against a required time
-     of 1,062.6 ps, about -24 ps.
+     clock a buffer earlier and whose setup            low. A macro then sees no clock edge    R11. The planted fault
+     is 88 ps. Bank 2's enable would arrive            between its accesses, so the            late_param_read, caught in
+     at 1,086.4 ps against a required time             testbench's SRAM models, which exposed  both configurations in run
+     of 1,062.6 ps, about -24 ps.                      a late use of read data only on such    R13.
+                                                       an edge, also age read data by time
+                                                       since Release 1.2.
 E3   Signing off the ECO in the release's    serious   The ECO has its own configuration,      Runs R11 and R12 on both
      configuration would compare the gated             which includes its own locked limits,   configurations, ``frozen``
      netlist with the ungated synthesis,               names the patched copy, its synthesis   with 10 exceptions
@@ -182,6 +186,19 @@ E5   The project's own checks read the       moderate  ``make eco1-checks`` runs
      pass on the release while the ECO's               hand-off checks on the ECO's own
      layout, netlist and views go                      files, and ``make signoff`` runs it.
      unchecked.
+V1   A mutant of ``dw_unit`` with            minor     The specification now gives the         Every run. In run R13 the
+     ``last_group`` never true survived                depthwise unit's parameter reads, 12 a  mutant fails 6 of the 12 runs
+     Release 1.0. The depthwise unit then              group and none while idle. The          (12 reads too many) and the
+     stays active after the layer and, once            parameter SRAM's model counts them and  sign-off command's mutants
+     LAYER is written with another row                 the bench compares the count at the     check kills it.
+     count, makes 12 parameter SRAM reads              end of every layer and run.
+     while idle. No port shows it.
+V2   A mutant of ``ctrl_regs`` that loads    minor     Vetchling-DSC interface, section        ``+test=ahb +seed=6``: 16
+     ``op_error`` a cycle early survived               Errors, now gives the cycle in which    commits whose request is taken
+     Releases 1.0 and 1.1. It samples busy             busy is sampled, relative to the rise   on the edges around the end of
+     for a refusal one npu_clk cycle before            of ``req`` and to the acceptance of     a layer. In run R13 the mutant
+     the request is taken, which the                   the last result beat.                   fails that run, in both
+     interface left open.                                                                      configurations.
 ===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the

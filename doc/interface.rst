@@ -240,7 +240,11 @@ Handshake and wait states
 
 Every access that the AHB slave does not answer itself crosses to npu_clk
 through a four-phase handshake (``req`` from hclk to npu_clk, ``ack`` back),
-and ``hreadyout`` stays low until the answer is back. The number of wait states
+and ``hreadyout`` stays low until the answer is back. The slave raises ``req``
+on the hclk edge that ends the first cycle of the access's data phase. It
+waits longer only while the previous handshake is still ending, that is, for
+four hclk cycles after the previous ``req`` fell and until the synchronized
+``ack`` is low. The number of wait states
 depends on the phase of the two clocks, so a master must not rely on it. A wait
 state is a cycle with ``hreadyout`` low before the OKAY cycle or before the
 first cycle of an ERROR response. These figures were measured in simulation at
@@ -283,8 +287,14 @@ npu side    any access, except a STATUS read, whose request reaches the npu side
             during its reset or is still unanswered when its reset ends
 ==========  ==========================================================================
 
-The npu side samples busy once while it handles an access. Which npu_clk cycle
-of the access that is, is not specified. A write to CTRL with bit 0 = 0 while
+The npu side samples busy once while it handles an access, in the npu_clk
+cycle in which it takes the request. That is the cycle after the second
+npu_clk edge that follows the rise of ``req``. Busy falls on the npu_clk edge
+that accepts the layer's last result beat. An access whose ``req`` rises at
+time t therefore gets ERROR for busy exactly when the last result beat is
+accepted on or after the third npu_clk edge after t. Where an npu_clk edge
+falls within a flop's setup and hold window of the rise of ``req``, the npu
+side may take the request one cycle later. A write to CTRL with bit 0 = 0 while
 busy gets OKAY and has no effect.
 
 Memory layouts
@@ -423,9 +433,9 @@ Registers, memories and streams
 +------------------------------------+----------------------------------------------------------------------+
 | AHB write to STATUS while busy     | OKAY, tlast_error cleared if bit 2 is 1                              |
 +------------------------------------+----------------------------------------------------------------------+
-| AHB access near the end of a layer | decided by busy as the npu side samples it (see `Errors`_). A start  |
-|                                    | may thus get ERROR or start the next layer, and the response tells   |
-|                                    | which.                                                               |
+| AHB access near the end of a layer | decided by busy in the cycle in which the npu side takes the request |
+|                                    | (see `Errors`_). A start may thus get ERROR or start the next layer, |
+|                                    | and the response tells which.                                        |
 +------------------------------------+----------------------------------------------------------------------+
 | Two WEIGHT or PARAM write          | the commit takes whatever each staging register last received, and   |
 | sequences interleaved              | the order is the master's responsibility                             |
@@ -438,7 +448,9 @@ Registers, memories and streams
 |                                    | request. Read data is valid in the cycle after the grant.            |
 +------------------------------------+----------------------------------------------------------------------+
 | AHB and a convolution unit on the  | never meet, because the AHB side is refused while busy and the units |
-| parameter or weight SRAM           | read only while busy                                                 |
+| parameter or weight SRAM           | read only while busy. The depthwise unit reads words 0 to 191 of the |
+|                                    | parameter SRAM exactly 12 times a group, 3 x R x C_in times a layer, |
+|                                    | and never while idle                                                 |
 +------------------------------------+----------------------------------------------------------------------+
 | Pointwise read and compactor write | the read is performed and the write waits in the 4-word queue.       |
 | on one bank in one cycle           | Writes leave the queue in ring order. They never target a word of a  |

@@ -258,7 +258,18 @@ and busy falls.
 
 The parameter SRAM is read by both convolution units during a layer and by the
 AHB port only while idle. Its read arbiter grants in the cycle of the request,
-and the depthwise unit wins when both units request.
+and the depthwise unit wins when both units request. The depthwise unit
+prefetches each group's 8 tap words and 4 requantization words during the
+previous group, so a layer of R output rows and C_in channels makes exactly
+12 x R x C_in / 4 reads of words 0 to 191. It makes none after the layer's
+last group and none while idle, whatever LAYER is written to meanwhile. The
+pointwise unit reads only words 192 to 255. Each of these reads is also a
+clock edge at the macro under ECO 1, so the count sets that macro's share of
+a layer's power.
+
+The AHB port's accesses that busy refuses are decided in one npu_clk cycle,
+the cycle in which the npu side takes the request. Vetchling-DSC interface,
+section Errors, gives that cycle in terms of the ports.
 
 Clocking and resets
 ===================
@@ -459,15 +470,24 @@ The enable's timing is that of ``ce``. Every enable starts at registers, and
 the worst setup at a gate's enable is +27.2 ps at the slow corner in run R11
 (``u_row_sram2``), against +13.6 ps for the worst path of Release 1.0.
 
-Known weakness
---------------
+SRAM models of the testbench
+----------------------------
 
-The testbench's SRAM models return a changing pattern on a clock edge without
-``ce_in``, to expose a design that uses read data later than the cycle after a
-read. With gated clocks the models no longer see such an edge in function mode,
-and this check goes quiet. The bench would not catch a design that read
-``rd_out`` later than the cycle after the read. The bench and its models are
-locked for this release and cannot be changed.
+The testbench's SRAM models give read data for the cycle after a read only.
+They change ``rd_out`` to a rotation of itself, with the wrapped bit inverted,
+on a clock edge without ``ce_in``, and also once 1.5 npu_clk periods have
+passed since a read without a further edge at the macro. The rotated value
+always differs from the data. The second rule needs no clock edge at the
+macro, so it holds behind the gates, and a design that uses read data later
+than the cycle after the read gets a wrong value in both releases. In Release
+1.1 the models had only the first rule, which the gates silenced in function
+mode. The models take the period from the run's ``+period_ns`` argument and
+fail the run without it.
+
+The planted fault late_param_read, which takes the host's parameter SRAM read
+data a cycle late, shows the difference. With Release 1.1's bench the ECO's
+RTL passed all 12 runs with it, and release 1.0's failed every run. With the
+present models both fail every run (see `Verification plan`_).
 
 Power
 -----
@@ -755,7 +775,10 @@ Run                             Checks
                                 unsupported size and misaligned offset, unmapped addresses, LAYER
                                 limits, read-only writes, IDLE and BUSY transfers, another slave's
                                 wait states, tlast_error set and cleared, no beat taken while
-                                idle, every ERROR case while busy
+                                idle, every ERROR case while busy. Then 16 parameter commits whose
+                                request is taken on the npu_clk edges around the one that accepts
+                                a layer's last result beat, each answer checked against the cycle
+                                that Vetchling-DSC interface gives (section Errors)
 ``+test=npu_reset +seed=7``     1 ns and 37 ns resets with both streams moving, streams low in
                                 reset, reset values, mini case bit-exact after each reset, pending
                                 commits (ERROR, word unchanged) and reads (ERROR, or OKAY with the
@@ -770,53 +793,84 @@ Run                             Checks
                                 must get ERROR and not be performed, and the next write must get
                                 OKAY and be performed. Then 72 variants of both resets over a
                                 pending write, in which the next write's answer must match
-                                whether it was performed
+                                whether it was performed. Then 320 variants of both resets
+                                clearing a weight commit that the npu side, just out of a short
+                                npu reset, may still perform and answer after the clear (8 clock
+                                phases, npu reset widths of 0.1 to 3.9 ns in 0.2 ns steps, the
+                                next access at once or a cycle after ``hresetn``). The commit
+                                must be performed once or not at all, and the next write and the
+                                LAYER read after it must each get their own answer
 ``+test=scan_exit +seed=12``    400 shift cycles in scan mode with random data on every chain,
                                 then both resets: reset values, weights and parameters read back
                                 unchanged, mini case bit-exact
 ``+test=random``, seeds 10, 11  random case order, gaps, holds, tlast errors, AHB gaps
 ==============================  ==================================================================
 
-All 12 runs pass on the RTL, in about 13 s together with the two-state
-simulator, and the same runs pass in the four-state simulator. The workload
-run gives ``dense_row_cycles`` 2,049 and ``sparse_row_cycles`` 1,025, and the
-small run a small8 row interval of 544 cycles.
+Every run also checks the parameter SRAM's reads of words 0 to 191 (see
+`Control`_). The SRAM's model counts them, and at the end of each layer and of
+the run the bench compares the count with 12 reads for each depthwise group of
+the layers started since the last comparison, plus the host's own reads of those
+words that got OKAY. A window that holds an npu reset or an aborted host read
+is not judged and starts a new count, and each run prints how many windows
+matched. The bench fails if it finds no parameter SRAM model or more than one.
+The SRAM models also age read data, as section `SRAM models of the testbench`_
+describes.
+
+All 12 runs pass on the RTL of both releases, in about 11 s together with the
+two-state simulator, and the same runs pass on the RTL in the four-state
+simulator. The workload run gives ``dense_row_cycles`` 2,049 and
+``sparse_row_cycles`` 1,025, and the small run a small8 row interval of 544
+cycles.
 
 The sign-off command runs the testbench on the RTL and on the netlists, runs
 the mutants, and measures coverage. The project writes no copy or wrapper of
-these checks. 29 of 30 mutants over all modules and 19 of 20 in the control
-logic are killed. Coverage is 100% of lines (970 of 970) and of branches
-(391 of 391). The scan_exit run reaches the hold branches of the clock-gated
-registers, whose gates open in function mode only on reset, layer start or the
-register's own condition. These are the two surviving mutants, and
-neither changes anything that Vetchling-DSC interface defines at the ports, so
-no test at the ports can kill them.
+these checks. All 30 mutants over all modules and all 20 in the control logic
+are killed in the draws of both configurations, and coverage is 100% of lines
+and of branches (run R13). The scan_exit run reaches the hold branches of the
+clock-gated registers, whose gates open in function mode only on reset, layer
+start or the register's own condition.
 
-* ``dw_unit`` with ``last_group`` never true. The depthwise unit then makes only
-  idle parameter reads after the layer's last group.
-* ``ctrl_regs`` with ``op_error`` loaded one cycle early. This moves by one
-  cycle the npu_clk cycle in which busy is sampled for a refusal, which the
-  interface leaves open.
+Two mutants survived Releases 1.0 and 1.1 and are killed by checks added in
+Release 1.2.
 
-The sign-off configuration also plants four faults in a copy of the project,
-each taking back the fix of a design review finding, and the bench must catch
-each one.
+* ``dw_unit`` with ``last_group`` never true. The depthwise unit then stays
+  active after the layer and makes 12 parameter reads while idle once LAYER is
+  written with another row count. The count of parameter reads catches it in 6
+  of the 12 runs.
+* ``ctrl_regs`` with ``op_error`` loaded one cycle early. Busy is then sampled
+  for a refusal one npu_clk cycle before the request is taken, and a commit
+  taken in the cycle after busy falls gets ERROR. The commits around the end of
+  a layer in the ahb run catch it.
+
+Each sign-off configuration also plants five faults in a copy of the project,
+and the bench must catch each one. The first four take back the fix of a
+design review finding.
 
 =========================  =========  ==============================================
 Fault                      Finding    Caught by
 =========================  =========  ==============================================
 no_snapshot_interlock      R1         an assertion of ``pw_unit`` in the small run
-no_holdoff                 S2         the slave's assertion ``request_held_off``
+no_holdoff                 S2         the slave's assertion ``request_held_off``,
+                                      and without it the reset_ack run's scoreboard
 beat_after_layer_end       S3         the stride2 run (a beat taken beyond the
                                       started layers)
 layer_while_busy           S4         the ahb run
+late_param_read            E2         every run (a parameter read-back returns a
+                                      rotated word)
 =========================  =========  ==============================================
 
-The S2 hold-off is shown only by its assertion. With the hold-off and the
-assertion both removed, every run still passes, including the sweep of both
-resets over a pending write. After both resets a new request cannot rise for
-about four hclk cycles (its address and data phases and the synchronized npu
-reset state), so no tested timing lets a late refusal reach it.
+With the hold-off and the assertion both removed, the reset_ack run fails at
+its scoreboard in 14 of the 320 variants of both resets clearing a commit
+(clock phases 3 and 4 of 8, npu reset widths of 0.1 to 1.3 ns, the next access
+at once). In each, the cleared commit is performed, and its OKAY answer arrives
+an hclk cycle after the clear. The next write takes that answer, which still
+matches its outcome, and the LAYER read after it takes the write's answer and
+returns stale data. A late ERROR answer, from a refused request, cannot meet
+the next request at these clock periods. The refusal rises on the third
+npu_clk edge after ``req`` rises. If that edge comes before the clearing hclk
+edge, the slave sees the answer and holds the next request back. If it comes
+after, the answer falls two npu_clk cycles later, before the next hclk edge,
+and the slave never sees it.
 
 The project's own scripts cover the rest.
 
