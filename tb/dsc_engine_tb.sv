@@ -2066,7 +2066,7 @@ module dsc_engine_tb;
         landed[3]++;
       expect_error = done_ps > take_ps - npu_period_ps / 2;
       if (err != expect_error)
-        fail($sformatf("commit whose request is taken at %0d ps, last beat accepted at %0d ps: got %s, expected %s",
+        fail($sformatf("commit taken in the npu_clk cycle that ends at %0d ps, last result beat accepted at %0d ps: %s, expected %s",
                        take_ps, done_ps, response(err), response(expect_error)));
       finish_layer(k, 100.0);
       if (err) begin
