@@ -24,7 +24,7 @@ dsc_engine_eco1,exceptions,12
 dsc_engine_eco1,hold_slack_ns,0.004761
 dsc_engine_eco1,max_delays_ns,0.943
 dsc_engine_eco1,period_ns,0.943
-dsc_engine_eco1,power_mw,29.4618
+dsc_engine_eco1,power_mw,29.5081
 dsc_engine_eco1,setup_slack_ns,0.012275
 dsc_engine_eco1,synth_cells,49766
 dsc_engine_eco1,timed_endpoints,67191
