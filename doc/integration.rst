@@ -78,6 +78,17 @@ You can therefore lay your M9 straps on the block's straps and join them
 there, which the obstruction that the writer puts on every layer in use would
 forbid.
 
+What Release 1.2 changes
+------------------------
+
+Release 1.2 changes only the testbench and its SRAM models. Its hand-off
+views are Release 1.1's: in run R14 the netlist, SPEF, abstract, Liberty views,
+SDC files and Vt-mix report of both layouts equal run R12's byte for byte, and
+the GDS files differ only in their dates. Nothing at the block's ports changes.
+The interface now states two things that it left open before, the npu_clk
+cycle in which busy decides a refusal and the depthwise unit's parameter SRAM
+reads (Vetchling-DSC interface, sections Errors and Where requests meet).
+
 What Release 1.1 changes
 ------------------------
 

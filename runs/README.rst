@@ -22,6 +22,7 @@ R10   09ef014     GDS, release sign-off   +13.6 ps     0         +5.8 ps    0   
 R11   93cbf4d     ECO 1 GDS, sign-off     +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
 R12   df7a700     ECO 1 release sign-off  +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
 R13   92507f9     function and power      not run      not run   not run    not run   not run   59.5k  57.2%
+R14   fc2e436     ECO 1 release sign-off  +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -40,9 +41,11 @@ layouts from a fresh clone and gave SIGNOFF PASS for both configurations, with R
 R13 ran the function and power checks of both configurations with Release 1.2's testbench on
 the layouts built for R11, which R12 rebuilt with the same figures (cells and utilization are
 theirs): every mutant of both draws and all five
-planted faults were caught, and its ``--record`` renewed the ECO's power row.
+planted faults were caught, and its ``--record`` renewed the ECO's power row. R14, the release
+run of Release 1.2, rebuilt both layouts from a fresh clone and gave SIGNOFF PASS for both
+configurations with Release 1.2's testbench, with R12's layout figures and hand-off views.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
 ``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst``, ``r10_release.rst``,
-``r11_eco1.rst``, ``r12_release_1_1.rst`` and ``r13_bench_1_2.rst``.
+``r11_eco1.rst``, ``r12_release_1_1.rst``, ``r13_bench_1_2.rst`` and ``r14_release_1_2.rst``.
