@@ -81,7 +81,7 @@ R10  Clock insertion and skew are not        moderate  No limit is changed. The 
      would pass. The cell ceiling of                   macros' clock pins, so the project's    routed run), first trial
      100,000 is twice the estimate.                    clock script measures insertion and     synthesis (51,047 cells)
                                                        skew with the nine macros, and a miss
-                                                       stands in signoff/pending. The cell
+                                                       stands in tb/pending. The cell
                                                        ceiling stays at twice the estimate,
                                                        because synthesis settings alone move
                                                        the count by half.

@@ -648,7 +648,7 @@ exchange data with this block synchronously and are built to the same latency.
 The sign-off command's latency and skew figures count the block's registers
 only, not the macros' clock pins. The project's own clock script therefore
 measures insertion delay and skew with the nine macros included, at every
-layout from the clock tree on, and a miss stands in signoff/pending with its
+layout from the clock tree on, and a miss stands in tb/pending with its
 figure. The hclk tree has no insertion target beyond the AHB port budgets.
 
 The first routed run (R02) measured an npu_clk insertion delay of about 301 ps
