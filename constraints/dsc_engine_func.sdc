@@ -1,6 +1,7 @@
 # Functional mode constraints (ps, fF)
 
-set npu_period 943
+# A speed grade's constraints give the functional npu_clk period before this file
+set npu_period [expr {[info exists ::npu_clk_period_ps] ? $::npu_clk_period_ps : 943}]
 set hclk_period 2500
 
 # Clocks

@@ -63,7 +63,8 @@ set hclk_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$hclk_outside -max $hclk_budget $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
 
-set crossing_bound 943
+# A speed grade's constraints give the functional npu_clk period before this file
+set crossing_bound [expr {[info exists ::npu_clk_period_ps] ? $::npu_clk_period_ps : 943}]
 
 # The tester drives npu_clk and hclk from their own pins and the two trees are not balanced
 # against each other. Chain 7 crosses from hclk to npu_clk through a lockup latch, which holds the
