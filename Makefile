@@ -14,7 +14,8 @@ FLOW_DIR = $(BUILD)/flow
 STAMP_DIR = $(BUILD)/stamps
 SDC = constraints/dsc_engine_func.sdc
 SYN_NETLIST = $(SYN_DIR)/$(TOP).syn.v
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+DESIGN_FILE ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null \
          || ls rtl/*.sv)
 LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -23,7 +24,7 @@ all: place
 
 # Hash stamps: a stamp changes only when the content of its inputs or the settings do, so a stage
 # is redone after a real change, not after a new date. $(1) stage name, $(2) inputs.
-STAMP_SETTINGS = threads=$(THREADS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) dont_use=$(SYNTH_DONT_USE)
+STAMP_SETTINGS = threads=$(THREADS) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) dont_use=$(SYNTH_DONT_USE) flow=$(FLOW_SETTINGS)
 define hash_stamp
 $(STAMP_DIR)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMP_DIR)
@@ -46,7 +47,9 @@ syn: $(SYN_NETLIST)
 # Layout stages, one session and one database each. A stage of a later flow (flow/backend.mk)
 # can use the same call: $(1) database name, $(2) script, $(3) inputs besides the script, and
 # the stage's end checks in tools/tools.mk.
-PNR_ENV = FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYN_NETLIST) FLOW_SDC=$(SDC)
+# A configuration's own layout settings reach the stages as environment variables
+FLOW_SETTINGS ?=
+PNR_ENV = FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYN_NETLIST) FLOW_SDC=$(SDC) $(FLOW_SETTINGS)
 define layout_stage
 $(eval $(call hash_stamp,$(1),$(2) flow/setup.tcl tools/tools.mk tools/pnr_stage.tcl $(3)))
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
@@ -58,7 +61,8 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	  echo "$(1): done in $$$$((SECONDS - start)) s"
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYN_NETLIST) $(SDC)))
+FLOOR_PLACES_DEF ?=
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYN_NETLIST) $(SDC) $(FLOOR_PLACES_DEF)))
 $(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_1_floorplan.odb $(SDC)))
 $(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,flow/place.tcl,$(FLOW_DIR)/2_3_pdn.odb $(SDC)))
@@ -94,10 +98,11 @@ include tools/equivalence.mk
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/eco1.mk
+-include flow/grade1200.mk
 
-# Sign-off: the whole flow, the ECO on its final layout, the sign-off command on both, and the
-# project's own checks of what it does not measure. Each step runs even when an earlier one
-# fails, and the target fails if any did.
+# Sign-off: the whole flow, the ECO on its final layout, the 1.2 GHz grade's own flow, the
+# sign-off command on all three, and the project's own checks of what it does not measure. Each
+# step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/dsc_engine
 VT_STAGES = 3_place 4_cts 5_route 6_final
 .PHONY: signoff vt-report
@@ -110,7 +115,8 @@ vt-report: $(FLOW_DIR)/6_final.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-signoff: finish picture handoff eco1-syn eco1-finish eco1-picture eco1-handoff
+signoff: finish picture handoff eco1-syn eco1-finish eco1-picture eco1-handoff grade-syn grade-finish grade-picture \
+         grade-handoff
 	@status=0; \
 	echo "== release 1.0 layout"; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -124,8 +130,14 @@ signoff: finish picture handoff eco1-syn eco1-finish eco1-picture eco1-handoff
 	echo "== ECO 1 layout"; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	echo "== power by part, whole workload and layer window, both layouts"; \
+	echo "== 1.2 GHz grade layout"; \
+	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	echo "== power by part, whole workload and layer window, all three layouts"; \
 	$(MAKE) --no-print-directory power-window || status=1; \
 	$(MAKE) --no-print-directory power-parts || status=1; \
+	$(MAKE) --no-print-directory grade-power-window || status=1; \
+	$(MAKE) --no-print-directory grade-power-parts || status=1; \
+	$(MAKE) --no-print-directory grade-leakage || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status

@@ -88,10 +88,12 @@ $(HANDOFF_DIR)/dsc_engine.vt_mix.txt: $(FLOW_DIR)/6_final.v scripts/vt_mix.py
 
 # Constraints of each mode that stand alone, with the port budgets resolved on the final layout.
 # They are resolved in OpenROAD, which reads the DEF, as flow/handoff_sdc.tcl explains.
+# A speed grade reads its period file ahead of each mode's constraints.
+HANDOFF_PERIOD_SDC ?=
 HANDOFF_SDC_RUN = PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-  openroad -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl
+  HANDOFF_PERIOD_SDC=$(HANDOFF_PERIOD_SDC) openroad -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl
 $(eval $(call hash_stamp,handoff_sdc,flow/handoff_sdc.tcl constraints/dsc_engine_func.sdc constraints/dsc_engine_shift.sdc \
-  $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef))
+  $(HANDOFF_PERIOD_SDC) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef))
 $(HANDOFF_DIR)/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_shift.sdc &: $(STAMP_DIR)/handoff_sdc.sha
 	@mkdir -p $(@D)
 	$(HANDOFF_SDC_RUN) > $(HANDOFF_DIR)/dsc_engine_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/dsc_engine_sdc.log; exit 1; }
@@ -111,3 +113,11 @@ $(eval $(call hash_stamp,handoff_lib,flow/handoff.tcl $(FLOW_DIR)/6_final.odb $(
 $(HANDOFF_DIR)/dsc_engine_slow.lib $(HANDOFF_DIR)/dsc_engine_fast.lib: $(HANDOFF_DIR)/dsc_engine_%.lib: $(STAMP_DIR)/handoff_lib.sha $(HANDOFF_DIR)/dsc_engine.views.sdc
 	HANDOFF_VIEW=lib HANDOFF_CORNER=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/dsc_engine_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/dsc_engine_$*.log; rm -f $@; exit 1; }
+
+# Worst setup path of each class of the timing plan on one stage's database
+CLASS_STAGE ?= 4_cts
+.PHONY: timing-classes
+timing-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
+	CLASS_STAGE=$(CLASS_STAGE) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(SDC) $(PNR_RUN) scripts/timing_classes.tcl \
+	  > $(FLOW_DIR)/$(CLASS_STAGE).classes.log 2>&1 || { tail -20 $(FLOW_DIR)/$(CLASS_STAGE).classes.log; exit 1; }
+	@grep '^timing_classes: ' $(FLOW_DIR)/$(CLASS_STAGE).classes.log

@@ -3,6 +3,7 @@
 PYTHON ?= python3
 SCAN_NETLIST ?= build/flow/6_final.v
 XCHECK_NETLIST ?= build/syn/dsc_engine.syn.v
+XCHECK_DESIGN ?= design.json
 CHECKS_DIR ?= build/checks
 SCAN_SELFTEST_CHAIN ?= 3
 
@@ -21,22 +22,23 @@ scan-check-selftest: $(SCAN_NETLIST)
 
 # Start the RTL and the synthesized netlist from X, reset them and check the control outputs
 xcheck: $(XCHECK_NETLIST)
-	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
+	$(PYTHON) scripts/xcheck_reset.py --rtl --design $(XCHECK_DESIGN) --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
 
 # Run the same harness without reset and see unknown outputs
 xcheck-selftest: $(XCHECK_NETLIST)
-	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck \
+	$(PYTHON) scripts/xcheck_reset.py --rtl --design $(XCHECK_DESIGN) --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck \
 	  --self-test
 
 # Read each delivered SDC alone on the delivered netlist and SPEF, then place, supply, route and
 # time a top-level harness from the abstract and the timing views, against the flat timing
 HANDOFF_TIMER = env $(PNR_RUN)
+HARNESS_ARGS ?=
 handoff-check: handoff
 	$(PYTHON) scripts/handoff_sdc_check.py $(HANDOFF_DIR)/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_shift.sdc \
 	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
 	  --work $(CHECKS_DIR)/handoff/sdc
 	$(PYTHON) scripts/harness_check.py --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
-	  --work $(CHECKS_DIR)/handoff/harness
+	  --work $(CHECKS_DIR)/handoff/harness $(HARNESS_ARGS)
 
 # See the constraints check refuse the source constraints, which need a procedure of the sign-off
 # command, and a delivered file with one budget lowered, and the harness check refuse timing views
@@ -46,4 +48,4 @@ handoff-check-selftest: handoff
 	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
 	  --work $(CHECKS_DIR)/handoff/sdc_selftest
 	$(PYTHON) scripts/harness_check.py --self-test --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
-	  --work $(CHECKS_DIR)/handoff/harness_selftest
+	  --work $(CHECKS_DIR)/handoff/harness_selftest $(HARNESS_ARGS)

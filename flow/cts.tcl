@@ -95,15 +95,26 @@ proc is_gate_clock {iterm} {
 # Take the macros' clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
 # registers; they are hung on the register tree once it is built.
+# A macro behind a clock gate of its own leaves the gate's clock pin off the tree instead, and
+# the gate later stands where the macro's buffer would.
 set macro_pins {}
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
-  if {[$iterm getNet] eq "NULL"} { error "macro [$inst getName] has no clock net" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "macro [$inst getName] has no clock net" }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+    if {[llength [$net getITerms]] != 2} { error "macro gate [[$driver getInst] getName] drives more than its macro" }
+    set gate [$driver getInst]
+    dict set macro_gates [$gate getName] $inst
+    set iterm [$gate findITerm CLK]
+  }
   lappend macro_pins $iterm
   $iterm disconnect
 }
-puts "cts: took [llength $macro_pins] macro clock pins off the tree"
+puts "cts: took [llength $macro_pins] macro clock pins off the tree, [dict size $macro_gates] of them gated"
 
 # Split the clock gates of wide banks
 # Synthesis gives each enable one gate, however many registers it clocks, and the widest gates
@@ -122,7 +133,7 @@ set copies 0
 set split_gates 0
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
-  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [dict exists $macro_gates [$inst getName]]} continue
   set loads {}
   foreach iterm [[$gated getNet] getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend loads $iterm }
@@ -237,8 +248,9 @@ set clock_nets [concat [$hclk_net getName] [lmap net $branch_nets { $net getName
 puts "cts: tree builder takes hclk and [llength $branch_nets] branches"
 
 # Aim the leaves at 60 ps at the slow corner, which keeps the typical corner's edges inside its
-# 60 ps limit; the builder's own aim of 38 ps costs a level of buffers on the wide branches.
-set tree_slew 60
+# 60 ps limit; the builder's own aim of 38 ps costs a level of buffers on the wide branches. A
+# configuration may aim lower where the typical edges come out within the final check's guard band.
+set tree_slew [expr {[info exists ::env(CTS_LEAF_SLEW_PS)] ? $::env(CTS_LEAF_SLEW_PS) : 60}]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf $branch_buffer \
   -apply_ndr root_only -max_slew $tree_slew
 
@@ -267,19 +279,52 @@ while {[llength $frontier]} {
 set feeders [lsort -unique $feeders]
 if {![llength $feeders]} { error "no ungated register tree to hang the macros on" }
 
-# Hang each macro on the register tree through a buffer beside its clock pin
+# Find the nets that clock the gates of the registers, where a macro's own gate hangs, so that
+# the macro is clocked through a gate at the same level as the gated registers. The register
+# tree can lie far from a macro in a gated unit: the weight SRAM's nearest feeder was 80 um away,
+# and the wire gave its gate a clock edge of 66 ps at the typical corner.
+set gate_feeders {}
+if {[dict size $macro_gates]} {
+  set frontier $branch_nets
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_gate_clock $iterm]} {
+          lappend gate_feeders $net
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set frontier $next
+  }
+  set gate_feeders [lsort -unique $gate_feeders]
+  if {![llength $gate_feeders]} { error "no clock gate tree to hang the macros' gates on" }
+}
+
+# Hang each macro on the register tree through a buffer beside its clock pin, or through its
+# own gate, which takes the buffer's place
 # The buffer aims just past the 6 um halo on the macro's pin side.
 set index 0
 foreach iterm $macro_pins {
   set macro [$iterm getInst]
-  set box [$iterm getBBox]
+  set gate {}
+  if {[dict exists $macro_gates [$macro getName]]} {
+    set gate $macro
+    set macro [dict get $macro_gates [$gate getName]]
+  }
+  set box [[$macro findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set macro_box [$macro getBBox]
   set west [expr {abs($pin_x * $dbu - [$macro_box xMin]) < abs($pin_x * $dbu - [$macro_box xMax])}]
   set best {}
   set best_distance Inf
-  foreach net $feeders {
+  foreach net [expr {$gate eq "" ? $feeders : $gate_feeders}] {
     foreach member [$net getITerms] {
       lassign [centre_um [$member getInst]] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -290,6 +335,24 @@ foreach iterm $macro_pins {
     }
   }
   set buffer_x [expr {$west ? $pin_x - 7.0 : $pin_x + 7.0}]
+  if {$gate ne ""} {
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($buffer_x * $dbu - [$master getWidth] / 2.0)}] \
+      [expr {round($pin_y * $dbu - [$master getHeight] / 2.0)}]
+    $iterm connect $best
+
+    # Size up the leaf's driver a step, since the gate and its wire come on top of the load that
+    # the tree builder sized it for: the first such layout gave that leaf's other gates clock edges
+    # of 58 ps at the typical corner
+    set driver [[$best getFirstOutput] getInst]
+    set size [lsearch -exact $tree_buffers [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $tree_buffers] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $tree_buffers $size+1]]
+    }
+    puts [format "  %s/clk hung on %s through %s, %.1f um away, driven by %s" [$macro getName] [$best getName] \
+      [$gate getName] $best_distance [[$driver getMaster] getName]]
+    continue
+  }
   lassign [add_clock_buffer clk_macro_$index $macro_buffer $buffer_x $pin_y $best] buffer_inst buffer_net
   $iterm connect $buffer_net
   puts [format "  %s/clk hung on %s, %.1f um away" [$macro getName] [$best getName] $best_distance]

@@ -48,6 +48,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
     set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
 }
+
+# A speed grade keeps the released core, which froze with the outline
+if {[info exists ::env(FLOOR_CORE_UM)] && $::env(FLOOR_CORE_UM) ne ""} {
+    lassign $::env(FLOOR_CORE_UM) core_width core_height
+    puts [format "floorplan: core fixed at %.3f x %.3f um, where the cells at 54%% would need %.0f um2" \
+        $core_width $core_height $core_area]
+}
 puts [format "floorplan: cells %.0f um2 after the scan swap, macros %.0f um2, taps about %.0f um2" \
     $cell_area $macro_area $tap_area]
 puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
@@ -170,6 +177,40 @@ set weight_x [snap [expr {$core_x1 - $row_sram_width}] $site_width down]
 set weight_y [snap [expr {$core_y1 - $weight_height}] $track_pitch down]
 place_sram $weight_sram $weight_x $weight_y R0
 
+# A speed grade keeps the released places of the macros and pins, read from the released
+# floorplan's DEF, so that the top sees the same block outline, pins and macros
+set places_def [expr {[info exists ::env(FLOOR_PLACES_DEF)] ? $::env(FLOOR_PLACES_DEF) : ""}]
+set released_pins {}
+if {$places_def ne ""} {
+    set channel [open $places_def]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_dbu] || $def_dbu != $dbu} {
+        error "floorplan: $places_def is not in $dbu units a micron"
+    }
+    set orientations {N R0 FN MY S R180 FS MX}
+    set moved 0
+    foreach inst [concat $row_srams $param_sram $banks $weight_sram] { $inst setPlacementStatus UNPLACED }
+    foreach inst [concat $row_srams $param_sram $banks $weight_sram] {
+        set name [$inst getName]
+        set pattern "\n\\s*- [string map {. \\. [ \\[ ] \\]} $name] \\S+ \\+ (?:FIXED|PLACED) \\( (-?\\d+) (-?\\d+) \\) (\\w+) ;"
+        if {![regexp $pattern $text -> x y orient]} {
+            error "floorplan: $name has no place in $places_def"
+        }
+        place_sram $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orientations $orient]
+        incr moved
+    }
+    set pins_text [lindex [regexp -inline {\nPINS \d+ ;(.*?)\nEND PINS} $text] 1]
+    foreach {-> name layer x0 y0 x1 y1 status x y orient} [regexp -all -inline -- \
+            {- (\S+) \+ NET [^\n]*\n\s*\+ PORT\s*\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\n\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;} \
+            $pins_text] {
+        if {$orient ne "N"} { error "floorplan: pin $name of $places_def has orientation $orient" }
+        lappend released_pins [list $name $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] \
+            $status]
+    }
+    puts "floorplan: $moved macros and [llength $released_pins] pins take their places from $places_def"
+}
+
 # Keep cells out of the halos
 foreach inst [concat $row_srams $param_sram $banks $weight_sram] {
     set box [$inst getBBox]
@@ -212,16 +253,30 @@ puts "floorplan: [llength $placed] macros placed in the core, on the grid, apart
 set die_width [expr {$core_x1 + $margin}]
 set die_height [expr {$core_y1 + $margin}]
 set centre [expr {$die_width / 2}]
-place_pin -pin_name npu_clk -layer M5 -location [list [expr {$centre - 1.2}] $die_height] -force_to_die_boundary
-place_pin -pin_name hclk -layer M5 -location [list [expr {$centre + 1.2}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {act_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {res_*}] -region right:[format "%.2f-%.2f" $core_y0 [expr {$weight_y - $halo}]]
-set ahb_span 50.0
-set ahb_ports [lsearch -all -inline -not -exact [get_ports h*] [get_ports hclk]]
-set_io_pin_constraint -pin_names $ahb_ports \
-    -region top:[format "%.2f-%.2f" [expr {$centre - $ahb_span}] [expr {$centre + $ahb_span}]]
-set_io_pin_constraint -pin_names [get_ports {scan_* npu_rst_n}] -region bottom:*
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 4
+if {[llength $released_pins]} {
+    foreach pin $released_pins {
+        lassign $pin name layer x0 y0 x1 y1 status
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} { error "floorplan: no port $name for the released pin" }
+        set shape [odb::dbBPin_create $term]
+        odb::dbBox_create $shape [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
+        $shape setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    }
+    if {[llength $released_pins] != [llength [$block getBTerms]]} {
+        error "floorplan: [llength $released_pins] released pins for [llength [$block getBTerms]] ports"
+    }
+} else {
+    place_pin -pin_name npu_clk -layer M5 -location [list [expr {$centre - 1.2}] $die_height] -force_to_die_boundary
+    place_pin -pin_name hclk -layer M5 -location [list [expr {$centre + 1.2}] $die_height] -force_to_die_boundary
+    set_io_pin_constraint -pin_names [get_ports {act_*}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {res_*}] -region right:[format "%.2f-%.2f" $core_y0 [expr {$weight_y - $halo}]]
+    set ahb_span 50.0
+    set ahb_ports [lsearch -all -inline -not -exact [get_ports h*] [get_ports hclk]]
+    set_io_pin_constraint -pin_names $ahb_ports \
+        -region top:[format "%.2f-%.2f" [expr {$centre - $ahb_span}] [expr {$centre + $ahb_span}]]
+    set_io_pin_constraint -pin_names [get_ports {scan_* npu_rst_n}] -region bottom:*
+    place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 4
+}
 
 # Signals and clocks route on M2 to M7 above the cells' own M1, and M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M2-M7

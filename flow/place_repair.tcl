@@ -14,6 +14,16 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Give back to later repair the nets that the scan stitching kept from this one
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [string match scan_enable_*_net [$net getName]]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+if {$released} { puts "place_repair: $released scan_en tree nets open to repair again" }
+
 # Placed timing at the slow corner, with ideal clocks
 estimate_parasitics -placement
 set report $flow_dir/3_place.timing.rpt

@@ -313,33 +313,71 @@ foreach iterm [concat $loads $inverted_loads] {
 }
 puts "scan_stitch: $removed placement buffers and inverters taken off scan_en"
 
+# Threshold flavour of the scan_en tree's cells, and the fanout of a spine level between the
+# branches and the root, which a speed grade sets to shorten the root's net (none by default)
+set tree_vt [expr {[info exists ::env(SCAN_ENABLE_VT)] ? $::env(SCAN_ENABLE_VT) : "R"}]
+set spine_fanout [expr {[info exists ::env(SCAN_ENABLE_SPINE_FANOUT)] ? $::env(SCAN_ENABLE_SPINE_FANOUT) : 0}]
+set leaf_fanout [expr {[info exists ::env(SCAN_ENABLE_LEAF_FANOUT)] ? $::env(SCAN_ENABLE_LEAF_FANOUT) : 16}]
+set hclk_early [expr {[info exists ::env(SCAN_ENABLE_HCLK_EARLY)] ? $::env(SCAN_ENABLE_HCLK_EARLY) : 0}]
+proc tree_master {name} { $::db findMaster ${name}_ASAP7_75t_$::tree_vt }
+
 # Loads that take scan_en inverted, such as the SRAM enables, get inverters driven straight from
 # the port, since their paths are timed in functional mode
 set located [lmap iterm $inverted_loads { concat [[$iterm getInst] getLocation] $iterm }]
-set inverters [buffer_level $located 8 [$db findMaster INVx4_ASAP7_75t_R] scan_enable_inverted]
+set inverters [buffer_level $located 8 [tree_master INVx4] scan_enable_inverted]
 foreach inverter $inverters {
     [lindex $inverter 2] connect $scan_enable
 }
 puts "scan_stitch: [llength $inverted_loads] loads take scan_en through [llength $inverters] inverters"
 
-# Scan flops take the leaves, at most 16 SE pins each, so that their slew stays low. Clock gates
-# and other loads are timed in functional mode too and hang one level up, on the trunks. A root
-# buffer amid the branches drives them.
+# Scan flops take the leaves, at most 16 SE pins each by default, so that their slew stays low.
+# Clock gates and other loads are timed in functional mode too and hang one level up, on the
+# trunks. A root buffer amid the branches drives them. With a spine level, the root stands at the
+# scan_en pin instead, so that the port's own buffer drives no wire across the die.
+# A speed grade may hang the hclk flops on the trunks too: their path from scan_en ends under the
+# crossing bound less hclk's 75 ps uncertainty, the tightest budget of the tree.
 set flop_loads {}
 set early_loads {}
 foreach iterm $loads {
-    set item [concat [[$iterm getInst] getLocation] $iterm]
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+    set inst [$iterm getInst]
+    set item [concat [$inst getLocation] $iterm]
+    set hclk_flop [expr {[dict exists $clock_of $inst] && [dict get $clock_of $inst] eq "hclk"}]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE" &&
+        !($hclk_early && $hclk_flop)} {
         lappend flop_loads $item
     } else {
         lappend early_loads $item
     }
 }
-set leaves [buffer_level $flop_loads 16 [$db findMaster BUFx4f_ASAP7_75t_R] scan_enable_leaf]
-set trunks [buffer_level [concat $leaves $early_loads] 12 [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_trunk]
-set branches [buffer_level $trunks 6 [$db findMaster BUFx16f_ASAP7_75t_R] scan_enable_branch]
-set root [lindex [buffer_level $branches [llength $branches] [$db findMaster BUFx16f_ASAP7_75t_R] scan_enable_root] 0]
+set leaves [buffer_level $flop_loads $leaf_fanout [tree_master BUFx4f] scan_enable_leaf]
+set trunks [buffer_level [concat $leaves $early_loads] 12 [tree_master BUFx12f] scan_enable_trunk]
+set branches [buffer_level $trunks 6 [tree_master BUFx16f] scan_enable_branch]
+set spines $branches
+if {$spine_fanout} {
+    set spines [buffer_level $branches $spine_fanout [tree_master BUFx16f] scan_enable_spine]
+    puts "scan_stitch: [llength $spines] spine buffers of $tree_vt flavour between the root and the branches"
+}
+set root [lindex [buffer_level $spines [llength $spines] [tree_master BUFx16f] scan_enable_root] 0]
 [lindex $root 2] connect $scan_enable
+if {$spine_fanout} {
+    set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+    set core_box [$block getCoreArea]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+    place_near [[lindex $root 2] getInst] $pin_x $pin_y
+
+    # Keep the placement's repair off the tree's nets, which would buffer the root's long wires with
+    # small cells of the default flavour: on the first such layout they added 180 ps ahead of the
+    # spines. The placement stage gives them back to the later repairs.
+    set held 0
+    foreach net [$block getNets] {
+        if {[string match scan_enable_*_net [$net getName]]} {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "scan_stitch: the root stands at the scan_en pin, $held tree nets kept from placement repair"
+}
 puts "scan_stitch: scan_en drives a root, [llength $branches] branch, [llength $trunks] trunk and\
     [llength $leaves] leaf buffers for [llength $flop_loads] scan flops and [llength $early_loads] other loads"
 

@@ -132,18 +132,27 @@ set hold_floor $hold_start
 set batch_size 1500
 set slack_needed 20.0
 
-# Collect the candidates: logic cells in LVT or SLVT, clock cells left alone
+# Collect the candidates: logic cells in LVT or SLVT, clock cells left alone, and the cells that
+# a configuration keeps by name, such as a tree built to a delay target
+set keep_patterns [expr {[info exists ::env(RECOVER_KEEP)] ? $::env(RECOVER_KEEP) : {}}]
 set candidates {}
 set clock_cells 0
+set kept_cells 0
 foreach inst [logic_cells] {
   if {[flavour $inst] ni {L SL}} continue
   if {[is_clock_cell $inst]} {
     incr clock_cells
     continue
   }
+  set name [$inst getName]
+  if {[llength [lmap pattern $keep_patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} {
+    incr kept_cells
+    continue
+  }
   lappend candidates $inst
 }
 puts "recover: [llength $candidates] candidates, $clock_cells clock cells left alone"
+if {[llength $keep_patterns]} { puts "recover: $kept_cells cells kept by name ([join $keep_patterns {, }])" }
 
 # Return whether the design keeps the guard band
 proc guard_kept {} {

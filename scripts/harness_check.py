@@ -28,7 +28,8 @@ PESSIMISM_PS = 25.0
 
 # npu_rst_n is bounded by set_max_delay -ignore_clock_latency from the port. The flat timing
 # counts the reference pin's latency into its arrival, and the view folds the clock tree into its
-# recovery arc, so the two slacks are not comparable. Both are printed.
+# recovery arc, so the two slacks are not comparable. Both are printed, and with --reset-bound the
+# bound must also hold at the top.
 NOT_COMPARED = {"npu_rst_n"}
 
 # Warnings that the layout and timing sessions may give, each with the text that it must hold and
@@ -101,15 +102,26 @@ def log_faults(log):
     return faults
 
 
-def compare(flat_ports, top_ports, spreads):
-    """Faults, the worst differences of each check, the ports left out, and the ports compared."""
+def compare(flat_ports, top_ports, spreads, bounded=()):
+    """Faults, the worst differences of each check, the ports left out, and the ports compared.
+    A port of bounded must also keep its setup slack at the top."""
     faults, worst, skipped, compared = [], {}, [], set()
     for port, (direction, setup, hold) in sorted(flat_ports.items()):
         if port not in top_ports:
             faults.append(f"{port}: no port of the harness")
             continue
         if port in NOT_COMPARED:
-            skipped.append(f"{port}: not compared, setup {float(top_ports[port][1]):.1f} ps at the top and "
+            top_setup = float(top_ports[port][1])
+            if port in bounded:
+                if abs(top_setup) > 1e20:
+                    faults.append(f"{port}: the bound is not timed at the top")
+                elif top_setup < 0:
+                    faults.append(f"{port}: the bound misses by {-top_setup:.1f} ps at the top "
+                                  f"({float(setup):.1f} ps flat)")
+                skipped.append(f"{port}: bounded, setup {top_setup:.1f} ps at the top and "
+                               f"{float(setup):.1f} ps flat")
+                continue
+            skipped.append(f"{port}: not compared, setup {top_setup:.1f} ps at the top and "
                            f"{float(setup):.1f} ps flat")
             continue
         pessimism = PESSIMISM_PS + spreads.get(port, 0.0)
@@ -193,7 +205,7 @@ def time_harness(args, handoff, work, views, modes):
                 found[(mode, corner)] = faults + [f"the harness timing did not run, see {top}.log"]
                 continue
             top_ports, _ = sdc_check.read_record(f"{top}.txt")
-            compared_faults, worst, skipped, compared = compare(flat_ports, top_ports, spreads)
+            compared_faults, worst, skipped, compared = compare(flat_ports, top_ports, spreads, args.reset_bound)
             faults += compared_faults
             for line in skipped:
                 print(f"{mode} {corner}: {line}")
@@ -219,6 +231,8 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs a layout or timer script")
     parser.add_argument("--work", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--reset-bound", nargs="*", default=[], metavar="PORT",
+                        help="ports left out of the comparison whose bound must hold at the top too")
     parser.add_argument("--self-test", action="store_true",
                         help="change one arc of the slow view at a time and expect the check to fail on each")
     args = parser.parse_args()
@@ -237,7 +251,9 @@ def main():
 
     if args.self_test:
         caught = []
-        for name, pin, timing_type, change in SELF_TESTS:
+        # A bounded port's arc made 1,000 ps late must miss its bound at the top
+        tests = SELF_TESTS + [(f"late_{port}", port, "setup_rising", 1000.0) for port in args.reset_bound]
+        for name, pin, timing_type, change in tests:
             changed = work / f"dsc_engine_slow_{name}.lib"
             change_arc(views["slow"], changed, pin, timing_type, change)
             print(f"self-test: {changed.name} has the {timing_type} arc of {pin} changed by {change:+.0f} ps")

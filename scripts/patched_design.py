@@ -33,6 +33,9 @@ def main():
     parser.add_argument("--staging", required=True, help="folder where the copy was patched")
     parser.add_argument("--root", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True, help="design description to write, with paths from the project's root")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock, for a speed grade")
+    parser.add_argument("--sdc", action="append", default=[], help="constraints of the flow, in reading order")
     args = parser.parse_args()
 
     # Bring the copy up to date, leaving files of the same content alone for runs that read them
@@ -46,6 +49,17 @@ def main():
         print(f"patched_design: not in the copy: {', '.join(missing)}")
         return 1
     design["files"] = [str(root / name) for name in design["files"]]
+
+    # Set a speed grade's clocks and constraints
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            print(f"patched_design: no clock on port {port}")
+            return 1
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"patched_design: {args.out} lists {len(design['files'])} RTL files under {root}, {changed} files changed")
     return 0
