@@ -44,6 +44,7 @@ PNR_CHECKS_3_1_global_place = clocked
 PNR_CHECKS_3_2_scan_stitch = clocked timed
 PNR_CHECKS_3_place = placement clocked timed
 PNR_CHECKS_4_cts = placement clocked timed setup hold limits
+PNR_CHECKS_4_cts_no_setup = placement clocked timed hold limits
 PNR_ROUTED_CHECKS = placement clocked timed setup hold limits routed route_violations
 PNR_CHECKS_5_route = $(PNR_ROUTED_CHECKS)
 PNR_CHECKS_5_3_recover = $(PNR_ROUTED_CHECKS)
