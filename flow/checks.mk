@@ -32,11 +32,12 @@ xcheck-selftest: $(XCHECK_NETLIST)
 # Read each delivered SDC alone on the delivered netlist and SPEF, then place, supply, route and
 # time a top-level harness from the abstract and the timing views, against the flat timing
 HANDOFF_TIMER = env $(PNR_RUN)
+HANDOFF_LIMITS ?= signoff/dsc_engine.limits.toml
 HARNESS_ARGS ?=
 handoff-check: handoff
 	$(PYTHON) scripts/handoff_sdc_check.py $(HANDOFF_DIR)/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_shift.sdc \
 	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
-	  --work $(CHECKS_DIR)/handoff/sdc
+	  --limits $(HANDOFF_LIMITS) --work $(CHECKS_DIR)/handoff/sdc
 	$(PYTHON) scripts/harness_check.py --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
 	  --work $(CHECKS_DIR)/handoff/harness $(HARNESS_ARGS)
 
@@ -46,6 +47,6 @@ handoff-check: handoff
 handoff-check-selftest: handoff
 	$(PYTHON) scripts/handoff_sdc_check.py --self-test constraints/dsc_engine_func.sdc $(HANDOFF_DIR)/dsc_engine_func.sdc \
 	  --netlist $(HANDOFF_DIR)/dsc_engine.v --spef $(HANDOFF_DIR)/dsc_engine.spef --timer "$(HANDOFF_TIMER)" \
-	  --work $(CHECKS_DIR)/handoff/sdc_selftest
+	  --limits $(HANDOFF_LIMITS) --work $(CHECKS_DIR)/handoff/sdc_selftest
 	$(PYTHON) scripts/harness_check.py --self-test --handoff $(HANDOFF_DIR) --timer "$(HANDOFF_TIMER)" \
 	  --work $(CHECKS_DIR)/handoff/harness_selftest $(HARNESS_ARGS)

@@ -33,6 +33,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_FILE=$(GRADE_DES
   HANDOFF_PERIOD_SDC=$(GRADE_PERIOD_SDC) FLOW_SETTINGS="$(GRADE_FLOW_SETTINGS)" FLOOR_PLACES_DEF=$(GRADE_PLACES_DEF) \
   CHECKS_DIR=$(GRADE)/checks SCAN_NETLIST=$(GRADE_FLOW_DIR)/6_final.v \
   XCHECK_NETLIST=$(GRADE)/syn/$(TOP).syn.v XCHECK_DESIGN=$(GRADE_DESIGN) HARNESS_ARGS='--reset-bound npu_rst_n' \
+  HANDOFF_LIMITS=signoff/$(TOP)_1200.limits.toml \
   PNR_CHECKS_4_cts='$(GRADE_CTS_CHECKS)'
 
 .PHONY: grade-src grade-checks grade-lef-pins signoff-grade
