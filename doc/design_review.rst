@@ -11,7 +11,9 @@ the plan. Rows B1 to B4 record behaviour that the built design settled
 differently from the plan. Rows E1 to E5 come from the same kind of review of
 ECO 1, the SRAM clock gates of Release 1.1, before its first script. Rows V1
 and V2 record gaps of the testbench that two surviving mutants showed, closed
-in Release 1.2. Every fix below is part of the specification.
+in Release 1.2. Rows G1 to G5 come from the review of the timing plan of the 1.2 GHz grade,
+before its first script, and row G6 from the grade's first bench run. Every fix below is part of
+the specification.
 
 The last column names the testbench run (``+test=NAME`` with its seed), the
 project's own script or the layout run that covers each row. Their results are
@@ -199,6 +201,59 @@ V2   A mutant of ``ctrl_regs`` that loads    minor     Vetchling-DSC interface, 
      for a refusal one npu_clk cycle before            of ``req`` and to the acceptance of     a layer. In run R13 the mutant
      the request is taken, which the                   the last result beat.                   fails that run, in both
      interface left open.                                                                      configurations.
+G1   At 833 ps the paths that fail first     serious   A placed trial at 833 ps with the       Runs R15 (classes placed and
+     are port and clock-gate paths.                    released flow budgeted each class by    after the tree), R16 and R17
+     scan_en's inside budget falls from 538            name. The 943 ps figures were slacks    (sign-off slack)
+     to 472 ps, and its +13.6 ps at 943 ps             spent by leakage recovery to its 15 ps
+     into a depthwise clock gate becomes               guard, which do not scale: placed,
+     about -52 ps. The nine SRAM gate                  only scan_en missed (-49.6 ps), and
+     enables, +27.2 ps at 943 ps, become               after the clock tree every class was
+     about -83 ps, and act_tvalid into the             within 0.3 ps. The tightest path is
+     clock gate enables, +8.7 ps, about                scan_en to the hclk registers, about
+     -101 ps.                                          170 ps from the south pin within the
+                                                       crossing bound. The grade builds the
+                                                       scan_en tree of SLVT cells with a
+                                                       spine and its root at the pin, keeps
+                                                       it out of leakage recovery, and hangs
+                                                       the macro gates beside the register
+                                                       clock gates. No RTL change.
+G2   The outline is fixed, so the grade's    moderate  The grade keeps the released core and   Own utilization check in make
+     starting utilization must stay at 54%             takes its macro and pin places from     grade-checks, runs R15 to R17
+     within one point on the scan netlist,             Release 1.0's floorplan. Vt changes
+     about 351 um2 of cells (4%) above                 keep footprints, and no register was
+     Release 1.1. A second product stage               added. Synthesis at 833 ps gives 9,093
+     alone costs about 580 flops and 208               um2 after the scan swap (8,806 um2 at
+     um2.                                              943 ps), 54.7% of the core.
+G3   npu_rst_n is bounded by one period.     moderate  The two figures are slacks, not         make grade-checks (hand-off
+     The review read 621 ps flat and 838 ps            arrivals: at 833 ps the harness reads   harness) in run R17
+     at the top at 943 ps, where the view              733.4 ps of slack at the top and 502.4
+     folds the tree into the recovery arc,             ps flat at the slow corner. The
+     so about -5 ps at the top at 833 ps.              harness now holds the bound at the top
+                                                       for the grade (option --reset-bound)
+                                                       and fails where that slack is
+                                                       negative; its self-test fails on a
+                                                       view with the arc made 1,000 ps late.
+G4   The locked files hold the grade's       minor     The first commit of the grade copied    signoff lock, and the lock
+     limits and a locked tb/ with its own              the lock. The sign-off command keeps    item of every CI step
+     pending list. Until the project's                 one list of open items, so the
+     copies equal them, CI's lock step                 project's list moved to tb/pending.
+     fails.
+G5   The locked bench script passes          minor     The script puts EXTRA_PLUSARGS ahead    The hand run of reset_ack in
+     +period_ns=0.943 to every run, so a               of its own argument and the bench       run R16, which prints npu_clk
+     hand run at 833 ps silently runs at               takes the first, so hand runs of the    0.833 ns
+     943 ps.                                           grade give
+                                                       EXTRA_PLUSARGS=+period_ns=0.833. The
+                                                       sign-off command adds the design
+                                                       list's period to every run itself.
+G6   Found in the grade's first bench run.   moderate  None in the grade, whose bench is       Run R16 (hand run), runs R16
+     At 833 ps the reset_ack run needs                 locked: the run, and the coverage,      and R17 (sign-off bench)
+     1,018 us of simulated time and ends on            mutants and gate-level items that need
+     the bench's own 300 us watchdog: three            every run to pass, stand in
+     npu_clk periods are 1 ps short of an              tb/pending. With +watchdog_us=3000 the
+     hclk period, so its phase searches                run passes by hand on the grade's RTL.
+     wait up to 833 hclk cycles.                       Coverage and mutants of the same RTL
+                                                       are judged at 943 ps in ECO 1's
+                                                       configuration.
 ===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the

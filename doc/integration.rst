@@ -78,6 +78,50 @@ You can therefore lay your M9 straps on the block's straps and join them
 there, which the obstruction that the writer puts on every layer in use would
 forbid.
 
+The 1.2 GHz grade
+-----------------
+
+Release 1.3 adds a grade of the block for the SoC's faster bin, with npu_clk at
+833 ps (Vetchling-DSC specification, section Speed grade 1.2 GHz). ``make
+grade-handoff`` builds its views from the grade's own final layout into
+build/grade1200/handoff, under the same names as above, and prints its npu_clk
+insertion delay and skew. The grade is a drop-in for Release 1.1. Its top
+module, ports, outline, pins and supply straps are Release 1.0's, and its
+function is Release 1.1's, clock gates at the macros included. ``make
+grade-lef-pins`` compares the grade's abstract with Release 1.0's, outline and
+every pin's shapes and layers, and in run R17 all 248 pins are equal, so a
+floorplan, pin assignment and power grid made for Release 1.0 take the grade
+unchanged.
+
+These differ from Release 1.1:
+
+* Timing views. Both Liberty views, the SPEF and the netlist come from the
+  grade's own layout at 833 ps. Every port budget of the specification holds
+  in them at 833 ps, with the same external delays as at 943 ps.
+* Clock. Both SDC files give npu_clk a period of 833 ps, and the crossings a
+  bound of 833 ps in both modes. hclk stays at 2.5 ns and scan shift at 10 ns.
+  The npu_clk reference pin is
+  ``u_pw.gen_snapshot[4].held[7][3]$_DFF_P_/CLK``, and hclk's
+  ``u_ahb.host_wdata[5]$_DFF_P_/CLK``, with these arrivals in run R17.
+
+  =========  ======  =====================  =====================
+  Clock      Corner  Early arrival (ps)     Late arrival (ps)
+  =========  ======  =====================  =====================
+  npu_clk    SS      241.9                  287.0
+  npu_clk    FF      142.2                  166.0
+  hclk       SS      87.1                   102.4
+  hclk       FF      49.8                   57.9
+  =========  ======  =====================  =====================
+
+* Reset bound. ``npu_rst_n`` is bounded by one period, 833 ps, from the pin.
+  The views hold it at the top with 733.4 ps of slack at the slow corner in the
+  hand-off harness of run R17 (502.4 ps in the block's flat timing).
+* Power. The workload's power and the leakage at the slow corner are given in
+  the README, section Release 1.3, against Release 1.1's.
+
+The row times in cycles are unchanged, 2,049 dense and 1,025 half zero in the
+workload run, so a row takes 1,706.8 ns and 853.8 ns at 833 ps.
+
 What Release 1.2 changes
 ------------------------
 

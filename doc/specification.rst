@@ -497,6 +497,92 @@ Note that the macros' views charge a clock edge alike whether the macro is
 selected or not. A compiled memory spends far less on a deselected cycle, so
 the saving that the views show is larger than a real memory would give.
 
+Speed grade 1.2 GHz
+===================
+
+The SoC's faster bin runs the NPU at 1.2 GHz, and the grade of this block for it
+is the same design laid out again at an npu_clk period of 833 ps. Its RTL is
+Release 1.1's, rtl/ with eco/eco1.patch applied to a copy, with eight outputs
+per pass. It keeps the top module, the ports, the outline, the pin places and
+the macro places and orientations of Release 1.0, so that a top can take it in
+place of the released block. Its layout runs every stage of the flow from a new
+synthesis on, in build folders of its own, and its sign-off configuration is
+signoff/dsc_engine_1200.toml. Every other target of this specification holds
+for the grade, the row times in cycles among them. hclk stays at 2.5 ns.
+
+The grade's constraints are the block's own files, read after
+constraints/dsc_engine_1200.sdc, which sets the functional npu_clk period to
+833 ps. The functional mode takes its clock period from that setting, and the
+shift mode its crossing bound. Without it both files read as in Releases 1.0
+and 1.1.
+
+Budgets at 833 ps
+-----------------
+
+The port delays outside the block stay as at 943 ps, because the neighbours'
+port paths do not shrink with the period, so the time left inside the block
+falls by the full 110 ps.
+
+==================  ================  ==============================  ==============================
+Ports               External delay    Left inside at 943 ps           Left inside at 833 ps
+==================  ================  ==============================  ==============================
+``act_*``           400 ps            943 - 400 - 28 = 515 ps         833 - 400 - 28 = 405 ps
+``res_*``           450 ps            943 - 450 - 28 = 465 ps         833 - 450 - 28 = 355 ps
+``scan_en``         40% of P          0.6 x 943 - 28 = 538 ps         0.6 x 833 - 28 = 472 ps
+AHB-Lite            1.1 ns            1,325 ps                        1,325 ps
+==================  ================  ==============================  ==============================
+
+The crossings and ``npu_rst_n`` are bounded by one period, 833 ps. The
+tightest budget of the grade is the path from ``scan_en`` to the hclk registers'
+scan enables. The input delay of ``scan_en`` counts from the mean npu_clk
+arrival at the registers, about 270 ps into the tree, and the crossing bound
+of 833 ps ends at the hclk register without its clock latency. Less the
+external 333 ps and the scan flop's setup of about 60 ps, about 170 ps is left
+for the path from the south pin to the hclk registers under the north edge,
+about 150 um away.
+
+The row times in nanoseconds at 833 ps are 2,100 x 0.833 = 1,749.3 ns dense and
+1,100 x 0.833 = 916.3 ns half zero. The workload run measures 2,049 and 1,025
+cycles, as at 943 ps, since the cycle counts do not depend on the period.
+
+Layout of the grade
+-------------------
+
+A placed trial of Release 1.1's RTL at 833 ps with the released flow and
+settings (run R15) found no path class that the flow could not close, and
+routed with +11.8 ps of setup at the slow corner in sign-off. The grade
+therefore has no RTL change, and the accumulate stays one cycle. Its layout
+differs from the released flow in these settings only, each set in
+flow/grade1200.mk:
+
+* The core, the macros and the pins take their places from Release 1.0's
+  floorplan, whose DEF the build makes first, so that the abstract's pins
+  equal the released ones.
+* The ``scan_en`` tree is built of SLVT cells, with a spine level between its
+  root and its branches, its root at the pin, and leaves of at most 12 scan
+  enables. The placement's repair leaves its nets alone, and leakage recovery
+  leaves its cells alone.
+* Each macro's clock gate hangs on a leaf net of the gated registers' tree,
+  beside the register clock gates, and that leaf's driver is sized up a step.
+  At 943 ps ECO 1 put the gates where the macros' clock buffers stood, one
+  level earlier; at 833 ps that put the weight SRAM's gate 80 um from its
+  feeder, with a 66 ps clock edge at the typical corner.
+* The clock tree's leaves aim at 55 ps at the slow corner, against 60 ps for
+  the released layout.
+* The clock tree stage checks hold but not setup, because its estimates from
+  placement read the ``scan_en`` paths to the hclk registers up to 35 ps worse
+  than global routing does. Setup is checked from global routing on.
+
+Vt plan of the grade
+--------------------
+
+Synthesis maps to RVT and LVT, as for the release, and the repairs add SLVT
+where they need it. Leakage recovery on the routed layout then works as in
+the released Vt plan, with its 15 ps setup guard band, and leaves the clock
+cells and the ``scan_en`` tree alone. The figures of the grade's Vt mix,
+utilization, clock tree and power are in the README's table of targets and
+results.
+
 Floorplan
 =========
 
@@ -890,6 +976,19 @@ targets that break a copy of the netlist or leave out the reset. The clock
 script has not yet been seen to fail on a bad input.
 
 The block has one level, so flat timing is its own timing.
+
+At 833 ps the sign-off command passes ``+period_ns=0.833`` to every run. A hand
+run of tb/run_bench.sh for the grade needs ``EXTRA_PLUSARGS=+period_ns=0.833``:
+the script puts these arguments ahead of its own ``+period_ns=0.943``, and the
+bench takes the first. Eleven runs pass at 833 ps. The reset_ack run does not
+end within the bench's own 300 us watchdog. Three npu_clk periods of 833 ps are
+1 ps short of an hclk period, so each of the run's searches for an hclk edge at
+a given npu_clk phase waits up to 833 hclk cycles, and the run needs 1,018 us
+of simulated time, against 199 us at 943 ps. With ``+watchdog_us=3000`` added
+by hand the same run passes every check on the grade's RTL (run R16). The bench
+is locked for the grade, so the run stands in tb/pending, with the coverage,
+mutants and gate-level items that need every run to pass. Coverage and mutants
+of the same RTL are judged at 943 ps in ECO 1's configuration.
 
 Targets
 =======

@@ -23,6 +23,9 @@ R11   93cbf4d     ECO 1 GDS, sign-off     +12.3 ps     0         +4.8 ps    0   
 R12   df7a700     ECO 1 release sign-off  +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
 R13   92507f9     function and power      not run      not run   not run    not run   not run   59.5k  57.2%
 R14   fc2e436     ECO 1 release sign-off  +12.3 ps     0         +4.8 ps    0         0         59.5k  57.2%
+R15   38927a3*    grade GDS, timing only  +11.8 ps     0         +11.1 ps   0         0         62.2k  54.7% start
+R16   38927a3*    grade GDS, sign-off     +9.9 ps      0         +8.4 ps    0         0         62.8k  58.3%
+R17   9a48659     grade GDS, sign-off     +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -44,8 +47,16 @@ theirs): every mutant of both draws and all five
 planted faults were caught, and its ``--record`` renewed the ECO's power row. R14, the release
 run of Release 1.2, rebuilt both layouts from a fresh clone and gave SIGNOFF PASS for both
 configurations with Release 1.2's testbench, with R12's layout figures and hand-off views.
+R15 to R17 are runs of the 1.2 GHz grade at npu_clk 833 ps, whose limits differ (marked grade).
+R15 laid out Release 1.1's RTL with the released flow to budget each path class, and was timed
+by the sign-off command only. R16's last layout, with a faster ``scan_en`` tree and the macro
+gates beside the register gates, was signed off whole. R15 and R16 ran on edits that commit
+38927a3 took in (marked with a star). R17 took the released places of the pins and macros and
+wrote the grade's rows in ``runs/signoff.csv``. Its verdict is SIGNOFF OPEN, with only what the
+bench's reset_ack run holds up open.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
 ``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst``, ``r10_release.rst``,
-``r11_eco1.rst``, ``r12_release_1_1.rst``, ``r13_bench_1_2.rst`` and ``r14_release_1_2.rst``.
+``r11_eco1.rst``, ``r12_release_1_1.rst``, ``r13_bench_1_2.rst``, ``r14_release_1_2.rst``,
+``r15_grade_trial.rst``, ``r16_grade_scan_enable.rst`` and ``r17_grade_signoff.rst``.

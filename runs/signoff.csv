@@ -14,6 +14,21 @@ dsc_engine,setup_slack_ns,0.013562
 dsc_engine,synth_cells,50879
 dsc_engine,timed_endpoints,67173
 dsc_engine,wire_length_um,359245
+dsc_engine_1200,bench_dense_row_cycles,2049
+dsc_engine_1200,bench_sparse_row_cycles,1025
+dsc_engine_1200,cell_area_um2,10026.4
+dsc_engine_1200,core_area_um2,27032
+dsc_engine_1200,die_area_um2,28483.5
+dsc_engine_1200,excepted_endpoints,1610
+dsc_engine_1200,exceptions,12
+dsc_engine_1200,hold_slack_ns,0.007234
+dsc_engine_1200,max_delays_ns,0.833
+dsc_engine_1200,period_ns,0.833
+dsc_engine_1200,power_mw,31.1372
+dsc_engine_1200,setup_slack_ns,0.012297
+dsc_engine_1200,synth_cells,54719
+dsc_engine_1200,timed_endpoints,67113
+dsc_engine_1200,wire_length_um,378824
 dsc_engine_eco1,bench_dense_row_cycles,2049
 dsc_engine_eco1,bench_sparse_row_cycles,1025
 dsc_engine_eco1,cell_area_um2,9760.95
