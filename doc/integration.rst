@@ -89,7 +89,7 @@ insertion delay and skew. The grade is a drop-in for Release 1.1. Its top
 module, ports, outline, pins and supply straps are Release 1.0's, and its
 function is Release 1.1's, clock gates at the macros included. ``make
 grade-lef-pins`` compares the grade's abstract with Release 1.0's, outline and
-every pin's shapes and layers, and in run R17 all 248 pins are equal, so a
+every pin's shapes and layers, and in runs R17 and R18 all 248 pins are equal, so a
 floorplan, pin assignment and power grid made for Release 1.0 take the grade
 unchanged.
 

@@ -557,7 +557,10 @@ flow/grade1200.mk:
 
 * The core, the macros and the pins take their places from Release 1.0's
   floorplan, whose DEF the build makes first, so that the abstract's pins
-  equal the released ones.
+  equal the released ones. No macro moved, since no report of the grade
+  showed a macro's place costing its timing: after the clock tree the worst
+  SRAM input and read paths keep +17.6 ps and +147.0 ps in the final layout
+  of run R17.
 * The ``scan_en`` tree is built of SLVT cells, with a spine level between its
   root and its branches, its root at the pin, and leaves of at most 12 scan
   enables. The placement's repair leaves its nets alone, and leakage recovery

@@ -26,6 +26,7 @@ R14   fc2e436     ECO 1 release sign-off  +12.3 ps     0         +4.8 ps    0   
 R15   38927a3*    grade GDS, timing only  +11.8 ps     0         +11.1 ps   0         0         62.2k  54.7% start
 R16   38927a3*    grade GDS, sign-off     +9.9 ps      0         +8.4 ps    0         0         62.8k  58.3%
 R17   9a48659     grade GDS, sign-off     +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
+R18   be68e3d     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -53,10 +54,14 @@ by the sign-off command only. R16's last layout, with a faster ``scan_en`` tree 
 gates beside the register gates, was signed off whole. R15 and R16 ran on edits that commit
 38927a3 took in (marked with a star). R17 took the released places of the pins and macros and
 wrote the grade's rows in ``runs/signoff.csv``. Its verdict is SIGNOFF OPEN, with only what the
-bench's reset_ack run holds up open.
+bench's reset_ack run holds up open. R18, the release run of Release 1.3, rebuilt all three
+layouts from a fresh clone: SIGNOFF PASS for Releases 1.0 and 1.1, whose figures and hand-off
+views are R14's, and for the grade every check but those that the reset_ack run holds up, which
+fail under the release bars. Its row gives the grade's figures, equal to R17's.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
 ``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst``, ``r10_release.rst``,
 ``r11_eco1.rst``, ``r12_release_1_1.rst``, ``r13_bench_1_2.rst``, ``r14_release_1_2.rst``,
-``r15_grade_trial.rst``, ``r16_grade_scan_enable.rst`` and ``r17_grade_signoff.rst``.
+``r15_grade_trial.rst``, ``r16_grade_scan_enable.rst``, ``r17_grade_signoff.rst`` and
+``r18_release_1_3.rst``.

@@ -67,6 +67,28 @@ hclk, shift         +4750.7, +4839.2      +31.6, +9.7
 crossings, shift    +62.0, +456.7         not timed
 ==================  ====================  ====================
 
+``make grade-timing-classes`` on the grade's placed, clock tree and final databases gives the
+worst setup path of each class at SS in the flow's own timing (estimates from placement for the
+first two, the stage's extraction for the last):
+
+============================  ===============  ================  ================
+Class                         Placed (ps)      After tree (ps)   Final (ps)
+============================  ===============  ================  ================
+``scan_en``                   -17.2            -27.6             +21.5
+SRAM clock gate enables       +129.1           +41.9             +16.4
+``act_*`` inputs              +101.2           +51.5             +23.5
+``res_tready``                +43.5            +11.5             +16.5
+``res_*`` outputs             +212.0           +136.7            +117.0
+``npu_rst_n``                 +793.1           +496.5            +511.8
+Pointwise product stage       -8.5             +19.5             +15.5
+Pointwise accumulate          +0.8             +24.0             +15.1
+SRAM inputs                   +53.6            +51.6             +17.6
+============================  ===============  ================  ================
+
+After the tree the worst ``scan_en`` path ends at an hclk register
+(``u_ahb.u_npu_reset_sync.q``), which the stage's check of hold alone lets through, and the
+routed layout closes it.
+
 The worst setup path at SS runs from ``res_tready`` to the enable of ``u_res.u_skid_gate``'s
 first copy (+12.3 ps), and the worst hold at FF from ``u_act_input.g_beat[1].data[34]`` to
 ``u_row_sram0``'s data input (+7.2 ps). The paths from ``scan_en`` to the hclk registers keep
