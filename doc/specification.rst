@@ -535,7 +535,7 @@ AHB-Lite            1.1 ns            1,325 ps                        1,325 ps
 The crossings and ``npu_rst_n`` are bounded by one period, 833 ps. The
 tightest budget of the grade is the path from ``scan_en`` to the hclk registers'
 scan enables. The input delay of ``scan_en`` counts from the mean npu_clk
-arrival at the registers, about 270 ps into the tree, and the crossing bound
+arrival at the registers, about 265 ps into the tree, and the crossing bound
 of 833 ps ends at the hclk register without its clock latency. Less the
 external 333 ps and the scan flop's setup of about 60 ps, about 170 ps is left
 for the path from the south pin to the hclk registers under the north edge,
