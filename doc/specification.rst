@@ -573,8 +573,9 @@ flow/grade1200.mk:
 * The clock tree's leaves aim at 55 ps at the slow corner, against 60 ps for
   the released layout.
 * The clock tree stage checks hold but not setup, because its estimates from
-  placement read the ``scan_en`` paths to the hclk registers up to 35 ps worse
-  than global routing does. Setup is checked from global routing on.
+  placement read the ``scan_en`` paths to the hclk registers 30 to 50 ps worse
+  than the routed layout does (-27.6 ps after the tree and +21.5 ps in the
+  final layout of run R17). Setup is checked from global routing on.
 
 Vt plan of the grade
 --------------------

@@ -25,8 +25,8 @@ GRADE_FLOW_SETTINGS = FLOOR_CORE_UM='187.488 144.180' FLOOR_PLACES_DEF=$(GRADE_P
   RECOVER_KEEP='scan_enable_*' CTS_LEAF_SLEW_PS=55
 
 # The clock tree stage checks hold but not setup. Its estimates from placement read the paths
-# from scan_en to the hclk registers, 150 um from the pin within the crossing bound, up to 35 ps
-# worse than global routing does, and setup is judged from global routing on.
+# from scan_en to the hclk registers, 150 um from the pin within the crossing bound, 30 to 50 ps
+# worse than the routed layout does, and setup is judged from global routing on.
 GRADE_CTS_CHECKS = $(PNR_CHECKS_4_cts_no_setup)
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_FILE=$(GRADE_DESIGN) SDC=$(GRADE_SDC) \
