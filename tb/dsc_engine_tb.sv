@@ -182,14 +182,30 @@ module dsc_engine_tb;
     end
   end
 
+  // A phase search (hclk_phase_window) may stretch one low phase of the bus clock by less than
+  // an npu_clk period. hclk_shift_ps sums the stretches, so that the bus side knows its edges.
+  longint hclk_stretch_ps = 0;
+  longint hclk_shift_ps = 0;
+  int     phase_searches = 0;
+  int     phase_stretches = 0;
+  longint phase_stretch_max_ps = 0;
+
   // The bus clock starts at a phase that is not a multiple of the engine clock
   initial begin : bus_clock
+    longint stretch;
     #(real'(HCLK_START) / 1000.0);
     forever begin
       hclk = 1'b1;
       #(HCLK_HALF);
       hclk = 1'b0;
-      #(HCLK_HALF);
+      if (hclk_stretch_ps > 0) begin
+        stretch = hclk_stretch_ps;
+        hclk_stretch_ps = 0;
+        hclk_shift_ps += stretch;
+        #(real'(HCLK_PS / 2 + stretch) / 1000.0);
+      end else begin
+        #(HCLK_HALF);
+      end
     end
   end
 
@@ -562,7 +578,7 @@ module dsc_engine_tb;
   endfunction
 
   function automatic bit ahb_aligned();
-    return (now_ps() - HCLK_START - longint'(AHB_DRIVE * 1000.0)) % HCLK_PS == 0;
+    return (now_ps() - HCLK_START - hclk_shift_ps - longint'(AHB_DRIVE * 1000.0)) % HCLK_PS == 0;
   endfunction
 
   task automatic drive_idle_bus();
@@ -2035,13 +2051,11 @@ module dsc_engine_tb;
 
       // Hold the last result beat until the chosen edge
       while (!(exp_rd == lay_res_end[k] - 1 && res_tvalid === 1'b1)) @(posedge npu_clk);
-      idle_hclk(2 + trial % 3);
-      forever begin
-        request_ps = now_ps() - longint'(AHB_DRIVE * 1000.0) + 2 * HCLK_PS;
-        first_ps = request_ps + npu_phase_after(request_ps);
-        if (first_ps - request_ps >= 40 && first_ps - request_ps <= npu_period_ps - 40) break;
-        idle_hclk(1);
-      end
+      // The request's hclk edge lies at least 40 ps from each npu_clk edge
+      idle_hclk(1 + trial % 3);
+      hclk_phase_window(40, npu_period_ps - 39, 2 * HCLK_PS);
+      request_ps = now_ps() - longint'(AHB_DRIVE * 1000.0) + 2 * HCLK_PS;
+      first_ps = request_ps + npu_phase_after(request_ps);
       take_ps = first_ps + 2 * npu_period_ps;
       release_ps = first_ps + longint'(offset) * npu_period_ps - npu_period_ps / 2;
       fork
@@ -2523,14 +2537,36 @@ module dsc_engine_tb;
     endcase
   endfunction
 
-  task automatic wait_hclk_phase(input longint target, input longint ahead);
+  // Waits for an hclk rising edge E at which the first npu_clk edge at or after E + ahead comes
+  // low to high - 1 ps after E + ahead, then for AHB_DRIVE. If the next rising edge misses that
+  // window, the bus clock's low phase after it is stretched by less than one npu_clk period, so
+  // that the edge after falls in the middle of the window. Every search thus ends on the first or
+  // second rising edge, at any ratio of the two periods, and the phase reached is checked.
+  task automatic hclk_phase_window(input longint low, input longint high, input longint ahead);
     longint phase;
-    forever begin
+    longint natural;
+    longint stretch;
+    @(posedge hclk);
+    phase = npu_phase_after(now_ps() + ahead);
+    if (phase < low || phase >= high) begin
+      natural = npu_phase_after(now_ps() + HCLK_PS + ahead);
+      stretch = (natural - (low + high) / 2) % npu_period_ps;
+      if (stretch < 0) stretch += npu_period_ps;
+      hclk_stretch_ps = stretch;
       @(posedge hclk);
       phase = npu_phase_after(now_ps() + ahead);
-      if (phase >= target && phase < target + 30) break;
+      phase_stretches++;
+      if (stretch > phase_stretch_max_ps) phase_stretch_max_ps = stretch;
     end
+    phase_searches++;
+    if (phase < low || phase >= high)
+      fail($sformatf("bench: phase search reached %0d ps, outside its window of %0d to %0d ps", phase, low, high - 1));
     #(AHB_DRIVE);
+  endtask
+
+  // An hclk edge at which the npu_clk edge after E + ahead comes target to target + 29 ps later
+  task automatic wait_hclk_phase(input longint target, input longint ahead);
+    hclk_phase_window(target, target + 30, ahead);
   endtask
 
   // Both resets: hresetn held over the cycles in which the bus side sees the npu side leave its reset
@@ -3140,6 +3176,9 @@ module dsc_engine_tb;
     note($sformatf("parameter SRAM reads of words 0 to 191 matched in %0d windows, %0d restarted after a reset or an aborted read",
                    prm_judged, prm_restarts));
     note($sformatf("activation beats were offered to the idle engine in %0d cycles, none taken", act_idle_offers));
+    if (phase_searches > 0)
+      note($sformatf("%0d phase searches reached their windows, %0d of them after one stretched hclk low phase (at most %0d ps)",
+                     phase_searches, phase_stretches, phase_stretch_max_ps));
     wait (fail_count == errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
