@@ -3016,12 +3016,14 @@ module dsc_engine_tb;
   // Main sequence and watchdogs
   // ---------------------------------------------------------------------------
 
-  realtime watchdog_us = 300.0;
+  // A hang detector, the same at every npu_clk period: no run comes near it (section Bench at
+  // other clock periods of the specification)
+  localparam realtime WATCHDOG_US = 300.0;
 
   initial begin : watchdog
     realtime limit;
     #1;
-    limit = watchdog_us;
+    limit = WATCHDOG_US;
     #(limit * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit));
   end
@@ -3147,7 +3149,6 @@ module dsc_engine_tb;
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("cases=%s", cases_dir)) begin end
     if ($value$plusargs("max_errors=%d", max_errors)) begin end
-    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin end
     if ($value$plusargs("seed=%d", seed)) rng_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (rng_state == 0) rng_state = 1;
     for (int j = 0; j < 256; j++) begin
