@@ -12,8 +12,9 @@ differently from the plan. Rows E1 to E5 come from the same kind of review of
 ECO 1, the SRAM clock gates of Release 1.1, before its first script. Rows V1
 and V2 record gaps of the testbench that two surviving mutants showed, closed
 in Release 1.2. Rows G1 to G5 come from the review of the timing plan of the 1.2 GHz grade,
-before its first script, and row G6 from the grade's first bench run. Every fix below is part of
-the specification.
+before its first script, row G6 from the grade's first bench run, and row G7 from the hand runs
+of the bench at other npu_clk periods in Release 1.4. Every fix below is part of the
+specification, and row G7 is open.
 
 The last column names the testbench run (``+test=NAME`` with its seed), the
 project's own script or the layout run that covers each row. Their results are
@@ -245,15 +246,26 @@ G5   The locked bench script passes          minor     The script puts EXTRA_PLU
                                                        EXTRA_PLUSARGS=+period_ns=0.833. The
                                                        sign-off command adds the design
                                                        list's period to every run itself.
-G6   Found in the grade's first bench run.   moderate  None in the grade, whose bench is       Run R16 (hand run), runs R16
-     At 833 ps the reset_ack run needs                 locked: the run, and the coverage,      and R17 (sign-off bench)
-     1,018 us of simulated time and ends on            mutants and gate-level items that need
-     the bench's own 300 us watchdog: three            every run to pass, stand in
-     npu_clk periods are 1 ps short of an              tb/pending. With +watchdog_us=3000 the
-     hclk period, so its phase searches                run passes by hand on the grade's RTL.
-     wait up to 833 hclk cycles.                       Coverage and mutants of the same RTL
-                                                       are judged at 943 ps in ECO 1's
-                                                       configuration.
+G6   Found in the grade's first bench run.   moderate  Release 1.4 mends the bench. Where the   Runs R16 and R17 (the miss);
+     At 833 ps the reset_ack run needs                 next hclk edge misses a search's        run R19 (hand runs at 800 to
+     1,018 us of simulated time and ends on            window, the bench stretches the         1,000 ps); run R20 (the
+     the bench's own 300 us watchdog: three            following hclk low phase once, by less  grade's sign-off bench,
+     npu_clk periods are 1 ps short of an              than one npu_clk period, so every       coverage, mutants and
+     hclk period, so its phase searches                search ends on the first or second      gate-level runs)
+     wait up to 833 hclk cycles.                       hclk edge at any ratio of the periods,
+                                                       and the phase reached is checked. The
+                                                       watchdog stays at 300 us. reset_ack
+                                                       takes 170.8 us at 833 ps, and the
+                                                       grade's rows left tb/pending.
+G7   Found by hand runs of the bench at      serious   Open. The layouts of Release 1.4 do     ``+test=random +seed=10`` at
+     800 ps. In the random run with seed               not change, so the RTL keeps this       800 ps fails on the RTL of
+     10, busy falls at a stride-2 layer's              behaviour, which an RTL change and new  both releases (run R19). It
+     last result beat while 11 beats of its            layouts would mend. By reasoning, a     passes at 833 to 1,000 ps,
+     discarded last input row are not yet              layer started in that window would      where the draws leave no beat
+     taken (961 of 972). The activation                take the rest of that row as its first  of the last row untaken when
+     input goes on taking them after busy              beats, the failure of case S3.          busy falls. No run of the
+     fell, though section Control accepts                                                      sign-off list covers it.
+     beats only while busy.
 ===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the

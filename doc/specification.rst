@@ -516,6 +516,14 @@ constraints/dsc_engine_1200.sdc, which sets the functional npu_clk period to
 shift mode its crossing bound. Without it both files read as in Releases 1.0
 and 1.1.
 
+The grade's bench is the block's, run at 833 ps. The sign-off command passes
+``+period_ns=0.833`` to every run, and a hand run of tb/run_bench.sh gives
+``EXTRA_PLUSARGS=+period_ns=0.833`` (section Verification plan, Bench at other
+clock periods). Every run ends within the bench's own 300 us watchdog at this
+period, because each search for an npu_clk phase ends within two hclk edges: the
+reset_ack run takes 170.8 us of simulated time at 833 ps (run R19). No watchdog
+is set by hand.
+
 Budgets at 833 ps
 -----------------
 
@@ -962,6 +970,11 @@ edge, the slave sees the answer and holds the next request back. If it comes
 after, the answer falls two npu_clk cycles later, before the next hclk edge,
 and the slave never sees it.
 
+These 14 variants fail at 943 ps only. In run R19 the same hand run, with the hold-off and the
+assertion removed, passed all 320 variants at 800, 833, 870, 900 and 1,000 ps, where the phase
+searches reach the same eight phases but the late answer does not meet the next request. In
+the grade, at 833 ps, only the assertion ``request_held_off`` catches a missing hold-off.
+
 The project's own scripts cover the rest.
 
 * scripts/vt_mix.py, the share of each threshold voltage against the SLVT limit.
@@ -981,18 +994,39 @@ script has not yet been seen to fail on a bad input.
 
 The block has one level, so flat timing is its own timing.
 
-At 833 ps the sign-off command passes ``+period_ns=0.833`` to every run. A hand
-run of tb/run_bench.sh for the grade needs ``EXTRA_PLUSARGS=+period_ns=0.833``:
-the script puts these arguments ahead of its own ``+period_ns=0.943``, and the
-bench takes the first. Eleven runs pass at 833 ps. The reset_ack run does not
-end within the bench's own 300 us watchdog. Three npu_clk periods of 833 ps are
-1 ps short of an hclk period, so each of the run's searches for an hclk edge at
-a given npu_clk phase waits up to 833 hclk cycles, and the run needs 1,018 us
-of simulated time, against 199 us at 943 ps. With ``+watchdog_us=3000`` added
-by hand the same run passes every check on the grade's RTL (run R16). The bench
-is locked for the grade, so the run stands in tb/pending, with the coverage,
-mutants and gate-level items that need every run to pass. Coverage and mutants
-of the same RTL are judged at 943 ps in ECO 1's configuration.
+Bench at other clock periods
+----------------------------
+
+The bench takes the npu_clk period from ``+period_ns``, and hclk stays at 2.5 ns. The sign-off
+command passes the design list's period to every run itself, ``+period_ns=0.833`` for the
+grade. A hand run of tb/run_bench.sh at another period needs
+``EXTRA_PLUSARGS=+period_ns=0.833`` (or any other period): the script puts these arguments
+ahead of its own ``+period_ns=0.943``, and the bench takes the first. No other setting
+changes. The watchdog stays at 300 us of simulated time, a hang detector, at every period.
+
+The reset sweeps of the hclk_reset and reset_ack runs, and the commits around the end of a
+layer in the ahb run, start an access on an hclk edge at a given npu_clk phase. The bench reaches each such phase in a bounded number of
+hclk cycles, whatever the ratio of the two periods. A search names a window of npu_clk phases
+in which the next hclk rising edge must fall, counted as the time from that edge (plus a set
+lead of one to three hclk periods) to the next npu_clk rising edge: 30 ps wide from the
+target phase in the reset sweeps of the hclk_reset and reset_ack runs, and at least 40 ps
+clear of the npu_clk rising edges for the commits around the end of a layer in the ahb run. If the next rising edge falls outside it, the bench stretches the following
+low phase of hclk once, by the time that takes the edge after it to the middle of the window,
+modulo the npu_clk period. Each search therefore ends on the first or second hclk rising edge,
+and the stretch is less than one npu_clk period. Only that one low phase is longer, so every
+bus cycle's own timing is unchanged. The bench checks the phase that each search reaches and
+fails with ``bench: phase search reached`` where it falls outside the window. At the end of
+the run it prints how many searches reached their windows and how many of them needed a
+stretched low phase.
+
+Run R19 ran every run by hand on the RTL of both releases at npu_clk periods of 800, 833,
+870, 900, 943 and 1,000 ps. The reset_ack run passes at each, in 170.4 to 175.0 us of
+simulated time (199 us at 943 ps and 1,018 us at 833 ps with the earlier searches, which waited
+for the phase to drift into the window). Its 584 searches each reached their windows. At 833
+ps, 568 of them needed a stretched low phase, of at most 728 ps. The workload run gives 2,049
+and 1,025 cycles at every period. At 800 ps the random run with seed 10 fails on both RTLs, on
+a stride-2 layer whose last beats are taken after busy falls (Vetchling-DSC design review,
+row G7). Every other run passes at every period.
 
 Targets
 =======
