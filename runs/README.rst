@@ -27,6 +27,8 @@ R15   38927a3*    grade GDS, timing only  +11.8 ps     0         +11.1 ps   0   
 R16   38927a3*    grade GDS, sign-off     +9.9 ps      0         +8.4 ps    0         0         62.8k  58.3%
 R17   9a48659     grade GDS, sign-off     +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 R18   be68e3d     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
+R19   e7a324f     bench by hand           not run      not run   not run    not run   not run   none   no layout
+R20   529de9c     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -57,7 +59,13 @@ wrote the grade's rows in ``runs/signoff.csv``. Its verdict is SIGNOFF OPEN, wit
 bench's reset_ack run holds up open. R18, the release run of Release 1.3, rebuilt all three
 layouts from a fresh clone: SIGNOFF PASS for Releases 1.0 and 1.1, whose figures and hand-off
 views are R14's, and for the grade every check but those that the reset_ack run holds up, which
-fail under the release bars. Its row gives the grade's figures, equal to R17's.
+fail under the release bars. Its row gives the grade's figures, equal to R17's. R19 ran the bench
+by hand at npu_clk periods of 800 to 1,000 ps on the RTL of both releases, with the phase
+searches bounded, and built no layout: reset_ack passed at every period, and one random run
+fails at 800 ps (design review row G7). R20, the release run of Release 1.4, rebuilt all three
+layouts from a fresh clone and gave SIGNOFF PASS for all three configurations, the grade's bench,
+coverage, mutants and gate-level runs included. Its row gives the grade's figures, equal to
+R18's, and its hand-off views equal those of a rebuild of R18's commit.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
