@@ -29,6 +29,7 @@ R17   9a48659     grade GDS, sign-off     +12.3 ps     0         +7.2 ps    0   
 R18   be68e3d     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 R19   e7a324f     bench by hand           not run      not run   not run    not run   not run   none   no layout
 R20   529de9c     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
+R21   529de9c     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -65,7 +66,8 @@ searches bounded, and built no layout: reset_ack passed at every period, and one
 fails at 800 ps (design review row G7). R20, the release run of Release 1.4, rebuilt all three
 layouts from a fresh clone and gave SIGNOFF PASS for all three configurations, the grade's bench,
 coverage, mutants and gate-level runs included. Its row gives the grade's figures, equal to
-R18's, and its hand-off views equal those of a rebuild of R18's commit.
+R18's, and its hand-off views equal those of a rebuild of R18's commit. R21 repeated R20 on a
+replaced machine, with the same verdicts and figures.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,

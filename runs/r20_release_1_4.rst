@@ -78,3 +78,6 @@ CI on ``529de9c`` (fresh clone, empty HOME) passed 12 steps in 1,166 s: model 5,
 300, eco1-function 275, flow 44, equivalence 18, floorplan 10, early 95, grade-function 238 (with
 the grade's coverage and mutants), grade-flow 42, grade-equivalence 15, grade-floorplan 11 and
 grade-early 99 s.
+
+Run R21 repeated this run on a replaced machine, where R20's build folder did not survive, and
+gave the same verdicts and figures; its record quotes the report lines in full.
