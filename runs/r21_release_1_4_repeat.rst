@@ -62,5 +62,7 @@ this record adds no picture. R21's hand-off views were not compared file by file
 R18's, neither of whose build folders survived; the equal pictures, the equal ``record``
 figures and the passing hand-off checks are what show that the layouts are unchanged.
 
-R21 took 15,758 s against R20's 8,160 s on the earlier machine. Where the time went was not
-examined, beyond the 29 minutes that CI shared the machine.
+R21 took 15,758 s against R20's 8,160 s on the earlier machine. CI shared the machine for 29
+minutes of it, and the machine itself is slower: CI of commit ``85d9826`` alone took 1,761 s
+here, against 1,166 s for commit ``529de9c`` on the earlier machine, with the same steps. Where
+the rest of the time went was not examined.
