@@ -321,9 +321,14 @@ module dsc_engine_tb;
   longint  lay_done_cyc  [0:LAYER_MAX-1];
   realtime lay_done_time [0:LAYER_MAX-1];
   bit      lay_done      [0:LAYER_MAX-1];
+  longint  lay_in_cyc    [0:LAYER_MAX-1];
+  realtime lay_in_time   [0:LAYER_MAX-1];
+  bit      lay_in_done   [0:LAYER_MAX-1];
+  longint  lay_ready_cyc [0:LAYER_MAX-1];
   longint  row_end       [0:LAYER_MAX-1][0:15];
   int      lay_count = 0;
   int      res_layer = 0;
+  int      act_layer = 0;
 
   // ---------------------------------------------------------------------------
   // Activation stream master
@@ -338,13 +343,21 @@ module dsc_engine_tb;
   bit     act_flush_req = 1'b0;
   longint act_last_cycle = 0;
   longint act_idle_offers = 0;
+  longint act_closed_cycles = 0;
+  // The source holds back the beats from act_hold_from on (-1: none) until the test moves it
+  int     act_hold_from = -1;
 
+  // Edges are counted by npu_cycle as read at the edge. A layer's first ready edge is the first
+  // edge at which act_tready is seen high for it (the first edge that could take its first beat),
+  // and its last input edge is the edge that takes its last beat.
   initial begin : act_driver
     bit sampled_valid;
     bit sampled_ready;
+    bit ready_before;
     bit taken;
     int gap;
     gap = 0;
+    ready_before = 1'b0;
     forever begin
       @(negedge npu_clk);
       sampled_valid = act_tvalid;
@@ -352,11 +365,30 @@ module dsc_engine_tb;
       if (checks_on && !in_reset_window() && $isunknown(act_tready)) fail("act_tready is unknown");
       @(posedge npu_clk);
       taken = checks_on && sampled_valid && sampled_ready;
+      if (checks_on && !in_reset_window()) begin
+        // act_tready only while busy: once the started layers' last input beat is taken, it stays
+        // low until the next start, whether or not a beat is offered
+        if (act_rd >= act_limit) act_closed_cycles++;
+        if (sampled_ready && act_rd >= act_limit)
+          fail($sformatf("act_tready is high after the last input beat of the started layers (%0d beats), before the next start",
+                         act_rd));
+        if (sampled_ready && !ready_before && act_rd < act_limit) begin
+          while (act_layer < lay_count - 1 && act_rd >= lay_act_end[act_layer]) act_layer++;
+          if (act_rd == lay_act_start[act_layer] && lay_ready_cyc[act_layer] < 0) lay_ready_cyc[act_layer] = npu_cycle;
+        end
+      end
+      ready_before = sampled_ready;
       if (taken) begin
         if (act_rd >= act_limit)
           fail($sformatf("activation beat %0d was accepted beyond the input beats of the started layers", act_rd));
+        while (act_layer < lay_count - 1 && act_rd >= lay_act_end[act_layer]) act_layer++;
         act_rd++;
         act_last_cycle = npu_cycle;
+        if (lay_count > 0 && act_rd == lay_act_end[act_layer]) begin
+          lay_in_done[act_layer] = 1'b1;
+          lay_in_cyc[act_layer] = npu_cycle;
+          lay_in_time[act_layer] = $realtime;
+        end
       end else if (checks_on && sampled_valid && act_rd >= act_limit) begin
         act_idle_offers++;
       end
@@ -371,6 +403,9 @@ module dsc_engine_tb;
         // hold the offered beat until it is taken
       end else if (gap > 0) begin
         gap--;
+        act_tvalid = 1'b0;
+      end else if (act_hold_from >= 0 && act_rd >= act_hold_from) begin
+        // the held beats wait
         act_tvalid = 1'b0;
       end else if (act_rd < act_wr && !(act_gap_pct > 0 && chance(act_gap_pct))) begin
         act_tvalid = 1'b1;
@@ -1028,6 +1063,7 @@ module dsc_engine_tb;
   int           c_cin;
   int           c_cout;
   int           c_rows;
+  int           c_file_rows;
   int           c_stride2;
 
   task automatic do_read_case(input string name);
@@ -1057,6 +1093,7 @@ module dsc_engine_tb;
     c_cout = 8 * (c_layer[0][6:4] + 1);
     c_stride2 = c_layer[0][8];
     c_rows = c_layer[0][20:16];
+    c_file_rows = c_rows;
     c_in_beats = c_layer[1];
     c_res_beats = c_layer[2];
     px = c_stride2 ? 8 : 16;
@@ -1085,6 +1122,20 @@ module dsc_engine_tb;
     note($sformatf("case %s: C_in %0d, C_out %0d, stride %0d, %0d rows, %0d input and %0d result beats",
                    name, c_cin, c_cout, c_stride2 ? 2 : 1, c_rows, c_in_beats, c_res_beats));
   endtask
+
+  // Take the first rows of the case read last as a layer of its own. Output row y reads input rows
+  // s*y to s*y+2 only, so the first R result rows of a case are those of the same layer with R
+  // rows, fed with the case's first s*R+2 input rows. The SRAM words are the same.
+  function automatic void case_rows(input int rows);
+    if (rows < 1 || rows > c_file_rows) begin
+      fail($sformatf("bench: case %s has %0d rows, not %0d", c_name, c_file_rows, rows));
+      return;
+    end
+    c_rows = rows;
+    c_layer[0][20:16] = 5'(rows);
+    c_in_beats = ((c_stride2 ? 2 : 1) * rows + 2) * (18 * c_cin / 8);
+    c_res_beats = rows * (c_stride2 ? 8 : 16) * c_cout / 8;
+  endfunction
 
   // List the SRAM words that the case's layer reads
   function automatic void list_weight_words(input bit all);
@@ -1157,6 +1208,9 @@ module dsc_engine_tb;
     lay_res_end[k] = exp_wr + c_res_beats;
     lay_done[k] = 1'b0;
     lay_done_cyc[k] = 0;
+    lay_in_done[k] = 1'b0;
+    lay_in_cyc[k] = 0;
+    lay_ready_cyc[k] = -1;
     for (int r = 0; r < 16; r++) row_end[k][r] = 0;
     for (int i = 0; i < c_res_beats; i++) exp_buf[exp_wr + i] = c_res[i];
     for (int i = 0; i < c_in_beats; i++) begin
@@ -1180,6 +1234,7 @@ module dsc_engine_tb;
       exp_limit = 0;
       lay_count = 0;
       res_layer = 0;
+      act_layer = 0;
       hold_count = 0;
     end
   endfunction
@@ -1203,15 +1258,21 @@ module dsc_engine_tb;
 
   int tlast_state = 0;
 
-  // Poll STATUS until busy falls, then check the counters
-  task automatic do_finish_layer(input int k, input realtime poll_ns);
+  // Poll STATUS until busy falls, then check the counters. A layer ends at the later of its last
+  // result beat and its last input beat. With next >= 0, the first accesses after busy reads 0
+  // write LAYER with layer next's word, read the counters and start layer next.
+  task automatic do_finish_layer(input int k, input realtime poll_ns, input int next);
     logic [31:0] status;
     logic [31:0] rows_seen;
     logic [31:0] busy_cycles;
     longint limit_cycles;
+    longint end_cyc;
+    longint expected;
     longint low;
     longint high;
+    realtime end_time;
     int polls;
+    int first;
     realtime t_addr;
     polls = 0;
     rows_seen = 0;
@@ -1235,10 +1296,16 @@ module dsc_engine_tb;
         if (!lay_done[k] || lay_done_time[k] > x_t_done[0])
           fail($sformatf("case %s: busy fell before the last result beat was accepted (%0d of %0d beats)",
                          lay_name[k], exp_rd - lay_res_start[k], lay_res_end[k] - lay_res_start[k]));
+        else if (!lay_in_done[k] || lay_in_time[k] > x_t_done[0])
+          fail($sformatf("case %s: busy fell before the last input beat was taken (%0d of %0d beats)",
+                         lay_name[k], act_rd - lay_act_start[k], lay_act_end[k] - lay_act_start[k]));
         break;
       end
-      if (lay_done[k] && lay_done_time[k] + 4 * npu_period < t_addr)
-        fail($sformatf("case %s: busy still set after the last result beat", lay_name[k]));
+      if (lay_done[k] && lay_in_done[k]) begin
+        end_time = (lay_in_time[k] > lay_done_time[k]) ? lay_in_time[k] : lay_done_time[k];
+        if (end_time + 4 * npu_period < t_addr)
+          fail($sformatf("case %s: busy still set after the last result beat and the last input beat", lay_name[k]));
+      end
       if (npu_cycle > limit_cycles) begin
         fail($sformatf("case %s: layer does not finish (%0d of %0d result beats, %0d of %0d input beats)",
                        lay_name[k], exp_rd - lay_res_start[k], lay_res_end[k] - lay_res_start[k],
@@ -1253,27 +1320,61 @@ module dsc_engine_tb;
     if (tlast_state == 2) tlast_state = 1;
     param_reads_check($sformatf("case %s", lay_name[k]));
 
-    // Counters after the layer
+    // Counters after the layer, between the LAYER write and the start of the next layer if any
     xclear();
+    if (next >= 0) begin
+      act_limit = lay_act_end[next];
+      exp_limit = lay_res_end[next];
+      lay_start_lo[next] = npu_cycle;
+      void'(xwr(A_LAYER, lay_word[next]));
+    end
+    first = xn;
     void'(xrd(A_STATUS));
     void'(xrd(A_ROWS_DONE));
     void'(xrd(A_BUSY_CYC));
     void'(xrd(A_LAYER));
+    if (next >= 0) void'(xwr(A_CTRL, 32'h0000_0001));
     ahb_batch();
-    check_batch_ok("counters after the layer");
-    if (x_rdata[0] !== {29'd0, tlast_state[0], 2'b10})
-      fail($sformatf("case %s: STATUS after the layer is %h", lay_name[k], x_rdata[0]));
-    if (x_rdata[1] !== lay_rows[k])
-      fail($sformatf("case %s: ROWS_DONE is %0d, expected %0d", lay_name[k], x_rdata[1], lay_rows[k]));
-    busy_cycles = x_rdata[2];
-    low = lay_done_cyc[k] - lay_start_hi[k] - 8;
-    high = lay_done_cyc[k] - lay_start_lo[k] + 8;
+    if (next >= 0) begin
+      lay_start_hi[next] = npu_cycle;
+      check_batch_ok($sformatf("case %s: LAYER write, counters and start as soon as busy read 0", lay_name[k]));
+      if (!x_err[first + 4]) prm_expected += layer_param_reads(lay_word[next]);
+    end else begin
+      check_batch_ok("counters after the layer");
+    end
+    if (x_rdata[first] !== {29'd0, tlast_state[0], 2'b10})
+      fail($sformatf("case %s: STATUS after the layer is %h", lay_name[k], x_rdata[first]));
+    if (x_rdata[first + 1] !== lay_rows[k])
+      fail($sformatf("case %s: ROWS_DONE is %0d, expected %0d", lay_name[k], x_rdata[first + 1], lay_rows[k]));
+    if (next < 0 && x_rdata[first + 3] !== (lay_word[k] & LAYER_MASK))
+      fail($sformatf("case %s: LAYER changed to %h during the layer", lay_name[k], x_rdata[first + 3]));
+    if (next >= 0 && x_rdata[first + 3] !== (lay_word[next] & LAYER_MASK))
+      fail($sformatf("case %s: LAYER reads %h after the write of %h as soon as busy read 0", lay_name[k],
+                     x_rdata[first + 3], lay_word[next]));
+
+    // BUSY_CYCLES counts the cycles with busy set, from the edge that performs the start (S) to
+    // the edge at which busy falls. layer_start is high in the first cycle of busy, and the edge
+    // that ends that cycle (S + 1) sets act_tready, so the layer's first ready edge is S + 2. Busy
+    // falls at the later of the edge that accepts the last result beat (D) and the edge after the
+    // one that takes the last input beat (L + 1). Hence BUSY_CYCLES = max(D, L + 1) - first ready
+    // edge + 2, which is L - first ready edge + 3 for a layer whose last input beat is taken after
+    // its last result beat. The range from the start write's cycles is kept as a second check.
+    busy_cycles = x_rdata[first + 2];
+    end_cyc = (lay_in_cyc[k] + 1 > lay_done_cyc[k]) ? lay_in_cyc[k] + 1 : lay_done_cyc[k];
+    low = end_cyc - lay_start_hi[k] - 8;
+    high = end_cyc - lay_start_lo[k] + 8;
+    expected = end_cyc - lay_ready_cyc[k] + 2;
     if (longint'(busy_cycles) < low || longint'(busy_cycles) > high)
       fail($sformatf("case %s: BUSY_CYCLES is %0d, expected %0d..%0d", lay_name[k], busy_cycles, low, high));
-    if (x_rdata[3] !== (lay_word[k] & LAYER_MASK))
-      fail($sformatf("case %s: LAYER changed to %h during the layer", lay_name[k], x_rdata[3]));
-    note($sformatf("case %s: layer done, %0d rows bit-exact, BUSY_CYCLES %0d, %0d STATUS polls",
-                   lay_name[k], lay_rows[k], busy_cycles, polls));
+    if (lay_ready_cyc[k] <= lay_start_lo[k] || lay_ready_cyc[k] > lay_start_hi[k])
+      fail($sformatf("case %s: act_tready first rose for the layer at cycle %0d, outside the start write's cycles %0d..%0d",
+                     lay_name[k], lay_ready_cyc[k], lay_start_lo[k], lay_start_hi[k]));
+    else if (longint'(busy_cycles) != expected)
+      fail($sformatf("case %s: BUSY_CYCLES is %0d, expected %0d (first ready edge %0d, last input edge %0d, last result edge %0d)",
+                     lay_name[k], busy_cycles, expected, lay_ready_cyc[k], lay_in_cyc[k], lay_done_cyc[k]));
+    note($sformatf("case %s: layer done, %0d rows bit-exact, BUSY_CYCLES %0d, last input beat %0d cycles after the last result beat, %0d STATUS polls",
+                   lay_name[k], lay_rows[k], busy_cycles, lay_in_cyc[k] - lay_done_cyc[k], polls));
+    if (next >= 0) note($sformatf("case %s: LAYER written and layer started as soon as busy read 0", lay_name[next]));
     rewind_streams();
   endtask
 
@@ -1354,6 +1455,7 @@ module dsc_engine_tb;
   logic [31:0]  op_data = '0;
   logic [127:0] op_wide = '0;
   int           op_int = 0;
+  int           op_next = -1;
   bit           op_flag = 1'b0;
   realtime      op_time = 0.0;
   string        op_text = "";
@@ -1415,7 +1517,7 @@ module dsc_engine_tb;
         OP_LOAD_CASE: do_load_case(op_flag, op_int);
         OP_WRITE_LAYER: do_write_layer(op_data);
         OP_START_LAYER: do_start_layer(op_int);
-        OP_FINISH_LAYER: do_finish_layer(op_int, op_time);
+        OP_FINISH_LAYER: do_finish_layer(op_int, op_time, op_next);
         OP_ENGINE_READY: do_wait_engine_ready(op_text);
         OP_RESET_VALUES: do_check_reset_values(op_text);
         default: fail($sformatf("bench: unknown operation %0d", op_code));
@@ -1566,6 +1668,15 @@ module dsc_engine_tb;
 
   task automatic finish_layer(input int k, input realtime poll_ns);
     op_int = k;
+    op_next = -1;
+    op_time = poll_ns;
+    op_call(OP_FINISH_LAYER);
+  endtask
+
+  // Finish layer k, then write LAYER and start layer next as soon as busy reads 0
+  task automatic finish_and_start(input int k, input int next, input realtime poll_ns);
+    op_int = k;
+    op_next = next;
     op_time = poll_ns;
     op_call(OP_FINISH_LAYER);
   endtask
@@ -1643,7 +1754,8 @@ module dsc_engine_tb;
   endtask
 
   // The second layer's beats wait on the stream from the cycle after the first layer's last beat,
-  // and none may be taken before the second layer starts
+  // and none may be taken before the second layer starts. Then layers whose last input beat comes
+  // after their last result beat.
   task automatic test_stride2();
     int first;
     int second;
@@ -1657,6 +1769,135 @@ module dsc_engine_tb;
     write_layer(c_layer[0]);
     start_layer(second);
     finish_layer(second, 400.0);
+    stride2_layer_ends();
+  endtask
+
+  // Layer k's last input row, which no output row reads, is held back until its last result beat
+  // has been accepted. While the row is held the layer must stay busy with all its rows done, and
+  // a LAYER write and a start are refused. Then the row is sent, and the next hold is set.
+  task automatic held_row_checks(input int k, input int next_hold);
+    logic [31:0] other;
+    wait (lay_done[k]);
+    if (act_rd != act_hold_from)
+      fail($sformatf("case %s: %0d of %0d input beats taken when the last result beat was accepted, expected all but the last row",
+                     lay_name[k], act_rd - lay_act_start[k], lay_act_end[k] - lay_act_start[k]));
+    other = (lay_word[k] & ~32'h001F_0000) | ((lay_rows[k] == 1 ? 32'd8 : 32'd1) << 16);
+    xclear();
+    void'(xrd(A_STATUS));
+    void'(xrd(A_ROWS_DONE));
+    void'(xwr(A_LAYER, other));
+    void'(xrd(A_LAYER));
+    void'(xwr(A_CTRL, 32'h0000_0001));
+    void'(xrd(A_STATUS));
+    void'(xrd(A_ROWS_DONE));
+    ahb_batch();
+    for (int j = 0; j < 7; j += 5) begin
+      if (x_err[j] || x_err[j + 1])
+        fail($sformatf("case %s: STATUS or ROWS_DONE read while the last input row is held got ERROR", lay_name[k]));
+      else if (x_rdata[j] !== {29'd0, tlast_state[0], 2'b11} || x_rdata[j + 1] !== lay_rows[k])
+        fail($sformatf("case %s: STATUS %h and ROWS_DONE %0d while the last input row is held after the last result beat, expected busy set and %0d rows",
+                       lay_name[k], x_rdata[j], x_rdata[j + 1], lay_rows[k]));
+    end
+    if (!x_err[2])
+      fail($sformatf("case %s: LAYER write of %h while the last input row holds busy got OKAY, expected ERROR", lay_name[k],
+                     other));
+    if (x_err[3] || x_rdata[3] !== (lay_word[k] & LAYER_MASK))
+      fail($sformatf("case %s: LAYER read got %s %h while the last input row is held, expected OKAY %h", lay_name[k],
+                     response(x_err[3]), x_rdata[3], lay_word[k] & LAYER_MASK));
+    if (!x_err[4]) fail($sformatf("case %s: start while the last input row holds busy got OKAY, expected ERROR", lay_name[k]));
+    note($sformatf("case %s: last input row held for %0d cycles after the last result beat, busy set with %0d rows done, LAYER write and start refused",
+                   lay_name[k], npu_cycle - lay_done_cyc[k], lay_rows[k]));
+    act_hold_from = next_hold;
+  endtask
+
+  // Layer k's last input beat and last result beat are both held. Once both wait at the ports, the
+  // result beat is released and the input beat d npu_clk cycles later (earlier for d < 0), each
+  // on a cycle that the bench counts, and the next hold is set.
+  task automatic release_layer_end(input int k, input int d, input int next_hold);
+    bit stalled;
+    stalled = res_gap_pct != 0 || res_reserve != 1;
+    for (int j = 0; j < hold_count; j++) if (hold_layer[j] == k) stalled = 1'b1;
+    if (stalled) fail($sformatf("bench: case %s: its end is released with other stalls on the result stream", lay_name[k]));
+    while (!(act_rd == act_hold_from && exp_rd == lay_res_end[k] - 1 && res_tvalid === 1'b1)) @(negedge npu_clk);
+    @(posedge npu_clk);
+    #(NPU_DRIVE / 2);
+    if (d < 0) act_hold_from = next_hold;
+    else res_reserve = 0;
+    repeat ((d < 0) ? -d : d) begin
+      @(posedge npu_clk);
+      #(NPU_DRIVE / 2);
+    end
+    if (d < 0) res_reserve = 0;
+    else act_hold_from = next_hold;
+    while (!(lay_done[k] && lay_in_done[k])) @(negedge npu_clk);
+    if (lay_in_cyc[k] - lay_done_cyc[k] != d)
+      fail($sformatf("bench: case %s: the last input beat was taken %0d cycles after the last result beat, %0d intended",
+                     lay_name[k], lay_in_cyc[k] - lay_done_cyc[k], d));
+  endtask
+
+  // Stride-2 layers whose last input beat comes after, with, or just before their last result beat,
+  // all queued at once, so that each layer's beats wait on the stream from the cycle after the
+  // previous layer's last beat. Each layer is configured and started in the first accesses after
+  // busy reads 0, and its BUSY_CYCLES is checked exactly (do_finish_layer). Layers 0 to 3 hold the
+  // last input row until the last result beat has been accepted (held_row_checks), at R = 1 and
+  // R = 8, without and with back-pressure on the result stream. Layers 4 to 8 (R = 1) release the
+  // last input beat 2 cycles before to 2 cycles after the last result beat (release_layer_end).
+  // The holds and releases wait for stream events and count npu_clk edges, with no search for a
+  // phase between the clocks, so they work at any clock ratio.
+  localparam int ENDS_LAYERS = 9;
+  localparam int ROW_HELD = 99;
+
+  task automatic stride2_layer_ends();
+    int rows [0:ENDS_LAYERS-1];
+    int offset [0:ENDS_LAYERS-1];
+    bit pressed [0:ENDS_LAYERS-1];
+    int k [0:ENDS_LAYERS-1];
+    int hold [0:ENDS_LAYERS];
+    int row_in;
+    rows = '{1, 1, 8, 8, 1, 1, 1, 1, 1};
+    offset = '{ROW_HELD, ROW_HELD, ROW_HELD, ROW_HELD, -2, -1, 0, 1, 2};
+    pressed = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+    // The SRAMs still hold the case from the layers before
+    read_case("stride2");
+    row_in = 18 * c_cin / 8;
+    for (int i = 0; i < ENDS_LAYERS; i++) begin
+      case_rows(rows[i]);
+      k[i] = queue_case(-1, -1);
+      if (offset[i] != ROW_HELD)
+        lay_name[k[i]] = $sformatf("stride2 R%0d, last input beat %0d cycles after the last result", rows[i], offset[i]);
+      else if (pressed[i])
+        lay_name[k[i]] = $sformatf("stride2 R%0d, last row held, results pressed", rows[i]);
+      else
+        lay_name[k[i]] = $sformatf("stride2 R%0d, last row held", rows[i]);
+      hold[i] = lay_act_end[k[i]] - ((offset[i] == ROW_HELD) ? row_in : 1);
+      if (pressed[i]) begin
+        if (rows[i] > 4) add_hold(k[i], 4, 3, 200);
+        add_hold(k[i], rows[i] - 1, lay_row_beats[k[i]] - 1, 150);
+      end
+    end
+    hold[ENDS_LAYERS] = -1;
+
+    // The result stream of each layer is set before its start, once every result of the layer
+    // before is in: gaps for a pressed layer, and the last beat held for a released one
+    res_gap_max = 8;
+    res_gap_pct = pressed[0] ? 40 : 0;
+    res_reserve = (offset[0] == ROW_HELD) ? 0 : 1;
+    act_hold_from = hold[0];
+    write_layer(lay_word[k[0]]);
+    start_layer(k[0]);
+    for (int i = 0; i < ENDS_LAYERS; i++) begin
+      if (offset[i] == ROW_HELD) held_row_checks(k[i], hold[i + 1]);
+      else release_layer_end(k[i], offset[i], hold[i + 1]);
+      if (i + 1 < ENDS_LAYERS) begin
+        res_gap_pct = pressed[i + 1] ? 40 : 0;
+        res_reserve = (offset[i + 1] == ROW_HELD) ? 0 : 1;
+        finish_and_start(k[i], k[i + 1], 100.0);
+      end else begin
+        finish_layer(k[i], 100.0);
+      end
+    end
+    res_gap_pct = 0;
+    res_reserve = 0;
   endtask
 
   // The specification estimates a drain-bound pass at about 66 cycles (a drain of 64 and the turnover),
@@ -2108,6 +2349,8 @@ module dsc_engine_tb;
     for (int j = 0; j < lay_count; j++) lay_done[j] = 1'b1;
     lay_count = 0;
     res_layer = 0;
+    act_layer = 0;
+    act_hold_from = -1;
     hold_count = 0;
     res_reserve = 0;
     act_wr = 0;
@@ -3177,6 +3420,7 @@ module dsc_engine_tb;
     note($sformatf("parameter SRAM reads of words 0 to 191 matched in %0d windows, %0d restarted after a reset or an aborted read",
                    prm_judged, prm_restarts));
     note($sformatf("activation beats were offered to the idle engine in %0d cycles, none taken", act_idle_offers));
+    note($sformatf("act_tready was low in all %0d cycles after the started layers' last input beat", act_closed_cycles));
     if (phase_searches > 0)
       note($sformatf("%0d phase searches reached their windows, %0d of them after one stretched hclk low phase (at most %0d ps)",
                      phase_searches, phase_stretches, phase_stretch_max_ps));
