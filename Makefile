@@ -99,10 +99,12 @@ include tools/equivalence.mk
 -include flow/checks.mk
 -include flow/eco1.mk
 -include flow/grade1200.mk
+-include flow/eco2.mk
 
-# Sign-off: the whole flow, the ECO on its final layout, the 1.2 GHz grade's own flow, the
-# sign-off command on all three, and the project's own checks of what it does not measure. Each
-# step runs even when an earlier one fails, and the target fails if any did.
+# Sign-off of release 1.5: the flows of both start layouts, ECO 2 on each, the sign-off command on
+# both ECO 2 configurations side by side, and the project's own checks of what it does not
+# measure. Each step runs even when an earlier one fails, and the target fails if any did. The
+# older configurations are signed off by name (signoff-release10, signoff-eco1, signoff-grade).
 SIGNOFF_OUT = $(BUILD)/signoff/dsc_engine
 VT_STAGES = 3_place 4_cts 5_route 6_final
 .PHONY: signoff vt-report
@@ -115,29 +117,33 @@ vt-report: $(FLOW_DIR)/6_final.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-signoff: finish picture handoff eco1-syn eco1-finish eco1-picture eco1-handoff grade-syn grade-finish grade-picture \
-         grade-handoff
+SIGNOFF_THREADS ?= 6
+signoff: eco2-syn eco2-finish eco2-picture eco2-handoff grade-eco2-syn grade-eco2-finish grade-eco2-picture \
+         grade-eco2-handoff
 	@status=0; \
-	echo "== release 1.0 layout"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory clocks || status=1; \
-	$(MAKE) --no-print-directory vt-report || status=1; \
-	python3 scripts/utilization.py $(FLOW_DIR)/2_2_scan_swap.def --target 54 $(addprefix --lef ,$(LEFS)) || status=1; \
+	echo "== ECO 2 on Release 1.1's layout and on the 1.2 GHz grade's, side by side"; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP)_eco2 $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/$(TOP)_eco2.log 2>&1 & product=$$!; \
+	signoff run signoff/$(TOP)_1200_eco2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP)_1200_eco2 \
+	  $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(TOP)_1200_eco2.log 2>&1 & grade=$$!; \
+	wait $$product || status=1; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/signoff/$(TOP)_eco2.log $(BUILD)/signoff/$(TOP)_1200_eco2.log; \
+	echo "== own checks of the start layouts"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory scan-check || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
-	echo "== ECO 1 layout"; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	echo "== 1.2 GHz grade layout"; \
-	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	echo "== power by part, whole workload and layer window, all three layouts"; \
-	$(MAKE) --no-print-directory power-window || status=1; \
-	$(MAKE) --no-print-directory power-parts || status=1; \
-	$(MAKE) --no-print-directory grade-power-window || status=1; \
-	$(MAKE) --no-print-directory grade-power-parts || status=1; \
-	$(MAKE) --no-print-directory grade-leakage || status=1; \
+	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
+	echo "== own checks of ECO 2 on Release 1.1's layout"; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	echo "== own checks of ECO 2 on the 1.2 GHz grade's layout"; \
+	$(MAKE) --no-print-directory grade-eco2-checks || status=1; \
+	echo "== leakage at the slow corner, before and after ECO 2"; \
+	$(MAKE) --no-print-directory eco2-leakage || status=1; \
+	echo "== worst setup path of each class at the slow corner, before and after ECO 2"; \
+	$(MAKE) --no-print-directory eco2-classes || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
+
+# Sign-off of Release 1.0's configuration
+signoff-release10: finish picture handoff
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)

@@ -42,7 +42,8 @@ $(ECO1_NETLIST): $(STAMP_DIR)/eco1_syn.sha
 endif
 
 # Layout stages of the ECO: $(1) stamp name, $(2) database name, $(3) script, $(4) inputs
-ECO1_PNR_ENV = FLOW_DIR=$(ECO1_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/6_final.odb FLOW_SDC=$(SDC)
+ECO1_PNR_ENV = FLOW_DIR=$(ECO1_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/6_final.odb ECO_FINISH_FROM=$(ECO1_FLOW_DIR)/eco1_2_hold.odb \
+  FLOW_SDC=$(SDC)
 define eco1_stage
 $(eval $(call hash_stamp,$(1),$(3) flow/setup.tcl flow/stage_reports.tcl tools/tools.mk tools/pnr_stage.tcl $(4)))
 $(ECO1_FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha
@@ -60,7 +61,7 @@ PNR_CHECKS_eco1_6_final = $(PNR_ROUTED_CHECKS) power_grid
 
 $(eval $(call eco1_stage,eco1_1_gates,eco1_1_gates,flow/eco1_clock_gates.tcl,$(FLOW_DIR)/6_final.odb $(SDC)))
 $(eval $(call eco1_stage,eco1_2_hold,eco1_2_hold,flow/eco1_hold.tcl,$(ECO1_FLOW_DIR)/eco1_1_gates.odb $(SDC)))
-$(eval $(call eco1_stage,eco1_6_final,6_final,flow/eco1_finish.tcl,$(ECO1_FLOW_DIR)/eco1_2_hold.odb $(SDC)))
+$(eval $(call eco1_stage,eco1_6_final,6_final,flow/eco_finish.tcl,$(ECO1_FLOW_DIR)/eco1_2_hold.odb $(SDC)))
 $(ECO1_FLOW_DIR)/6_final.def $(ECO1_FLOW_DIR)/6_final.v $(ECO1_FLOW_DIR)/6_final.spef: $(ECO1_FLOW_DIR)/6_final.odb ;
 
 eco1: $(ECO1_FLOW_DIR)/6_final.odb

@@ -1,8 +1,8 @@
-# ECO 1: final layout
+# Final layout of an ECO
 
 source flow/setup.tcl
 source flow/stage_reports.tcl
-read_db $flow_dir/eco1_2_hold.odb
+read_db $::env(ECO_FINISH_FROM)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
