@@ -141,6 +141,8 @@ signoff: eco2-syn eco2-finish eco2-picture eco2-handoff grade-eco2-syn grade-eco
 	$(MAKE) --no-print-directory eco2-leakage || status=1; \
 	echo "== worst setup path of each class at the slow corner, before and after ECO 2"; \
 	$(MAKE) --no-print-directory eco2-classes || status=1; \
+	echo "== paths into busy by name, before and after ECO 2"; \
+	$(MAKE) --no-print-directory eco2-busy-paths || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 
