@@ -30,6 +30,7 @@ R18   be68e3d     release sign-off, all   +12.3 ps     0         +7.2 ps    0   
 R19   e7a324f     bench by hand           not run      not run   not run    not run   not run   none   no layout
 R20   529de9c     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
 R21   529de9c     release sign-off, all   +12.3 ps     0         +7.2 ps    0         0         62.1k  58.2%
+R22   e1828d1     bench by hand           not run      not run   not run    not run   not run   none   no layout
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -67,11 +68,15 @@ fails at 800 ps (design review row G7). R20, the release run of Release 1.4, reb
 layouts from a fresh clone and gave SIGNOFF PASS for all three configurations, the grade's bench,
 coverage, mutants and gate-level runs included. Its row gives the grade's figures, equal to
 R18's, and its hand-off views equal those of a rebuild of R18's commit. R21 repeated R20 on a
-replaced machine, with the same verdicts and figures.
+replaced machine, with the same verdicts and figures. R22 ran the bench by hand with the stride2
+run's new stride-2 layers, whose last input row arrives after the last result beat: it fails on
+the RTL of every release so far at 943 and 833 ps (design review row G7) and passes with ECO 2's
+RTL at 800 to 1,000 ps, where all twelve runs pass.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
 ``r07_final_signoff.rst``, ``r08_faults_signoff.rst``, ``r09_release.rst``, ``r10_release.rst``,
 ``r11_eco1.rst``, ``r12_release_1_1.rst``, ``r13_bench_1_2.rst``, ``r14_release_1_2.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_scan_enable.rst``, ``r17_grade_signoff.rst`` and
-``r18_release_1_3.rst``.
+``r18_release_1_3.rst``, ``r19_bench_any_period.rst``, ``r20_release_1_4.rst``,
+``r21_release_1_4_repeat.rst`` and ``r22_bench_stride2_end.rst``.
