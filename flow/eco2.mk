@@ -5,8 +5,9 @@
 # $(3) the ECO's build folder, $(4) the start's flow folder, $(5) the period file ahead of the
 # functional constraints (empty at the release's period), $(6) the design list's clock
 # argument, $(7) the limits that the hand-off constraints are held to, $(8) the harness check's
-# arguments, $(9) the configuration's name, $(10) the target that builds the start and $(11) the
-# core fill allowed, the start's routed fill and a tenth of a point for the ECO's few cells.
+# arguments, $(9) the configuration's name, $(10) the target that builds the start, $(11) the
+# core fill allowed, the start's routed fill and a tenth of a point for the ECO's few cells,
+# $(12) the start's synthesized netlist and $(13) the target that builds it.
 
 .PHONY: eco2-src grade-eco2-src
 
@@ -20,7 +21,6 @@ $(2)_FLOW_DIR = $(3)/flow
 $(2)_HANDOFF_DIR = $(3)/handoff
 $(2)_CHECKS_DIR = $(3)/checks
 $(2)_NETLIST = $(3)/syn/$(TOP).syn.v
-$(2)_RTL = $$(shell python3 -c 'import json; print(" ".join(json.load(open("$(3)/design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: $(1)-syn $(1) $(1)-finish $(1)-picture $(1)-handoff $(1)-clocks $(1)-vt-report $(1)-utilization \
         $(1)-scan-check $(1)-xcheck $(1)-handoff-check $(1)-lef-pins $(1)-checks signoff-$(1)
@@ -39,27 +39,27 @@ $(1)-src:
 	  rm $(3)/constraints/dsc_engine_func.sdc.new; \
 	else mv $(3)/constraints/dsc_engine_func.sdc.new $(3)/constraints/dsc_engine_func.sdc; fi
 
-# Synthesis of the patched RTL, for the equivalence checks of the layout
-$(1)-syn: $(1)-src
+# The ECO's netlist before layout: the start's synthesized netlist with the layout's edit made by
+# the same script, without places. The final netlist is proved equal to it, and both to the
+# patched RTL. A new synthesis of the patched RTL would map the pointwise multipliers anew, and
+# their proof against the layout's, which keeps the start's, does not end.
+$(1)-syn: $(1)-src $(13)
 	@$$(MAKE) --no-print-directory $(3)/syn/$(TOP).syn.v
 
-ifneq ($$($(2)_RTL),)
-$$(eval $$(call hash_stamp,$(1)_syn,tools/synth.tcl tools/tools.mk $$($(2)_RTL) $(3)/constraints/dsc_engine_func.sdc))
+$$(eval $$(call hash_stamp,$(1)_syn,flow/eco2_netlist.tcl flow/eco2_edit.tcl flow/setup.tcl tools/tools.mk $(12)))
 $(3)/syn/$(TOP).syn.v: $$(STAMP_DIR)/$(1)_syn.sha
 	@mkdir -p $(3)/syn
-	@echo "$(1)-syn: synthesizing the patched $(TOP) from $$(words $$($(2)_RTL)) files"
-	@start=$$$$SECONDS; SYNTH_TOP=$(TOP) SYNTH_OUT=$(3)/syn SYNTH_RTL='$$($(2)_RTL)' \
-	  SYNTH_SDC=$(3)/constraints/dsc_engine_func.sdc $$(SYNTH_RUN) > $(3)/syn/synth.log 2>&1 \
-	  || { tail -n 30 $(3)/syn/synth.log; exit 1; }; \
-	  grep -E 'FLOW-04[0-9]|synth:' $(3)/syn/synth.log; echo "$(1)-syn: done in $$$$((SECONDS - start)) s"
-endif
+	@echo "$(1)-syn: ECO 2 on $(12)"
+	@FLOW_DIR=$(3)/syn ECO_START_NETLIST=$(12) ECO_NETLIST=$$@ $$(PNR_RUN) flow/eco2_netlist.tcl \
+	  > $(3)/syn/eco2_netlist.log 2>&1 || { tail -n 30 $(3)/syn/eco2_netlist.log; rm -f $$@; exit 1; }
+	@grep '^eco2: ' $(3)/syn/eco2_netlist.log
 
 # Layout stages: the new gates on the start's final database, then the fill and final checks
 PNR_CHECKS_$(1)_1_busy_end = $$(PNR_ROUTED_CHECKS)
 PNR_CHECKS_$(1)_6_final = $$(PNR_ROUTED_CHECKS) power_grid
 $(2)_PNR_ENV = FLOW_DIR=$(3)/flow ECO_START_DB=$(4)/6_final.odb ECO_FINISH_FROM=$(3)/flow/eco2_1_busy_end.odb \
   FLOW_SDC=$(3)/constraints/dsc_engine_func.sdc
-$$(eval $$(call eco2_stage,$(1)_1_busy_end,eco2_1_busy_end,flow/eco2_busy_end.tcl,$(4)/6_final.odb \
+$$(eval $$(call eco2_stage,$(1)_1_busy_end,eco2_1_busy_end,flow/eco2_busy_end.tcl,$(4)/6_final.odb flow/eco2_edit.tcl \
   $(3)/constraints/dsc_engine_func.sdc,$(2),$(3)))
 $$(eval $$(call eco2_stage,$(1)_6_final,6_final,flow/eco_finish.tcl,$(3)/flow/eco2_1_busy_end.odb \
   $(3)/constraints/dsc_engine_func.sdc,$(2),$(3)))
@@ -202,9 +202,9 @@ $(6)/flow/$(2).odb: $$(STAMP_DIR)/$(1).sha
 endef
 
 # Release 1.1's routed layout fills 57.2% of the core and the grade's 58.2%
-$(eval $(call eco2_layout,eco2,ECO2,$(BUILD)/eco2,$(ECO1_FLOW_DIR),,,signoff/dsc_engine.limits.toml,,$(TOP)_eco2,eco1,57.3))
+$(eval $(call eco2_layout,eco2,ECO2,$(BUILD)/eco2,$(ECO1_FLOW_DIR),,,signoff/dsc_engine.limits.toml,,$(TOP)_eco2,eco1,57.3,$(ECO1_NETLIST),eco1-syn))
 $(eval $(call eco2_layout,grade-eco2,GRADE_ECO2,$(BUILD)/grade1200_eco2,$(GRADE_FLOW_DIR),$(GRADE_PERIOD_SDC),\
-  --clock npu_clk=0.833,signoff/$(TOP)_1200.limits.toml,--reset-bound npu_rst_n,$(TOP)_1200_eco2,grade-finish,58.3))
+  --clock npu_clk=0.833,signoff/$(TOP)_1200.limits.toml,--reset-bound npu_rst_n,$(TOP)_1200_eco2,grade-finish,58.3,$(GRADE)/syn/$(TOP).syn.v,grade-syn))
 
 # Leakage at the slow corner, and the worst setup path of each class, before and after ECO 2
 ECO2_COMPARED = $(ECO1_FLOW_DIR):$(SDC) $(ECO2_FLOW_DIR):$(ECO2_SDC) $(GRADE_FLOW_DIR):$(GRADE_SDC) \

@@ -8,6 +8,7 @@ flow = "build/grade1200_eco2/flow"
 release = "build/grade1200/flow"
 
 [files]
+# The start's synthesized netlist with the ECO's edit, which the final netlist keeps
 synth = "$syn/dsc_engine.syn.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"

@@ -8,6 +8,7 @@ flow = "build/eco2/flow"
 release = "build/eco1/flow"
 
 [files]
+# The start's synthesized netlist with the ECO's edit, which the final netlist keeps
 synth = "$syn/dsc_engine.syn.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
