@@ -29,6 +29,21 @@ dsc_engine_1200,setup_slack_ns,0.012297
 dsc_engine_1200,synth_cells,54719
 dsc_engine_1200,timed_endpoints,67113
 dsc_engine_1200,wire_length_um,378824
+dsc_engine_1200_eco2,bench_dense_row_cycles,2049
+dsc_engine_1200_eco2,bench_sparse_row_cycles,1025
+dsc_engine_1200_eco2,cell_area_um2,10027.7
+dsc_engine_1200_eco2,core_area_um2,27032
+dsc_engine_1200_eco2,die_area_um2,28483.5
+dsc_engine_1200_eco2,excepted_endpoints,1610
+dsc_engine_1200_eco2,exceptions,12
+dsc_engine_1200_eco2,hold_slack_ns,0.007234
+dsc_engine_1200_eco2,max_delays_ns,0.833
+dsc_engine_1200_eco2,period_ns,0.833
+dsc_engine_1200_eco2,power_mw,31.1374
+dsc_engine_1200_eco2,setup_slack_ns,0.00949
+dsc_engine_1200_eco2,synth_cells,54727
+dsc_engine_1200_eco2,timed_endpoints,67113
+dsc_engine_1200_eco2,wire_length_um,379104
 dsc_engine_eco1,bench_dense_row_cycles,2049
 dsc_engine_eco1,bench_sparse_row_cycles,1025
 dsc_engine_eco1,cell_area_um2,9760.95
@@ -44,3 +59,18 @@ dsc_engine_eco1,setup_slack_ns,0.012275
 dsc_engine_eco1,synth_cells,49766
 dsc_engine_eco1,timed_endpoints,67191
 dsc_engine_eco1,wire_length_um,359775
+dsc_engine_eco2,bench_dense_row_cycles,2049
+dsc_engine_eco2,bench_sparse_row_cycles,1025
+dsc_engine_eco2,cell_area_um2,9762.29
+dsc_engine_eco2,core_area_um2,27032
+dsc_engine_eco2,die_area_um2,28483.5
+dsc_engine_eco2,excepted_endpoints,1608
+dsc_engine_eco2,exceptions,12
+dsc_engine_eco2,hold_slack_ns,0.004711
+dsc_engine_eco2,max_delays_ns,0.943
+dsc_engine_eco2,period_ns,0.943
+dsc_engine_eco2,power_mw,29.5086
+dsc_engine_eco2,setup_slack_ns,0.012384
+dsc_engine_eco2,synth_cells,49777
+dsc_engine_eco2,timed_endpoints,67191
+dsc_engine_eco2,wire_length_um,359970
