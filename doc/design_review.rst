@@ -13,8 +13,9 @@ ECO 1, the SRAM clock gates of Release 1.1, before its first script. Rows V1
 and V2 record gaps of the testbench that two surviving mutants showed, closed
 in Release 1.2. Rows G1 to G5 come from the review of the timing plan of the 1.2 GHz grade,
 before its first script, row G6 from the grade's first bench run, and row G7 from the hand runs
-of the bench at other npu_clk periods in Release 1.4. Every fix below is part of the
-specification, and row G7 is open.
+of the bench at other npu_clk periods in Release 1.4. Rows L1 to L5 come from the review of the
+plan of ECO 2, which mends row G7 in Release 1.5. Every fix below is part of the
+specification.
 
 The last column names the testbench run (``+test=NAME`` with its seed), the
 project's own script or the layout run that covers each row. Their results are
@@ -121,10 +122,10 @@ S3   The input row count of a layer was not  serious   A layer takes stride x R 
                                                                                                ``+test=stride2`` (no beat
                                                                                                taken after the layer's last)
 S4   A write to LAYER or a start while a     moderate  Both get ERROR and change nothing.      ``+test=ahb +seed=6`` (every
-     layer runs had no defined outcome. A              Busy lasts until the last result beat   ERROR case while busy, results
-     sequencer reading LAYER directly would            is accepted.                            checked)
-     change stride and channel count
-     partway through a layer.
+     layer runs had no defined outcome. A              Busy lasts until the layer's end,       ERROR case while busy, results
+     sequencer reading LAYER directly would            which row G7 sets at the later of its   checked), ``+test=stride2``
+     change stride and channel count                   last result beat and its last input     (LAYER written as soon as busy
+     partway through a layer.                          beat.                                   falls)
 B1   Under the plan the slave ended a        moderate  The npu side answers every request, in  ``+test=npu_reset +seed=7``
      waiting access with ERROR when it saw             reset too, the slave waits for that     (pending commits and reads, 24
      the npu reset. A weight commit is                 answer, and ``ack`` has no reset. OKAY  resets against queued
@@ -246,7 +247,7 @@ G5   The locked bench script passes          minor     The script puts EXTRA_PLU
                                                        EXTRA_PLUSARGS=+period_ns=0.833. The
                                                        sign-off command adds the design
                                                        list's period to every run itself.
-G6   Found in the grade's first bench run.   moderate  Release 1.4 mends the bench. Where the   Runs R16 and R17 (the miss);
+G6   Found in the grade's first bench run.   moderate  Release 1.4 mends the bench. Where the  Runs R16 and R17 (the miss);
      At 833 ps the reset_ack run needs                 next hclk edge misses a search's        run R19 (hand runs at 800 to
      1,018 us of simulated time and ends on            window, the bench stretches the         1,000 ps); run R20 (the
      the bench's own 300 us watchdog: three            following hclk low phase once, by less  grade's sign-off bench,
@@ -257,15 +258,72 @@ G6   Found in the grade's first bench run.   moderate  Release 1.4 mends the ben
                                                        watchdog stays at 300 us. reset_ack
                                                        takes 170.8 us at 833 ps, and the
                                                        grade's rows left tb/pending.
-G7   Found by hand runs of the bench at      serious   Open. The layouts of Release 1.4 do     ``+test=random +seed=10`` at
-     800 ps. In the random run with seed               not change, so the RTL keeps this       800 ps fails on the RTL of
-     10, busy falls at a stride-2 layer's              behaviour, which an RTL change and new  both releases (run R19). It
-     last result beat while 11 beats of its            layouts would mend. By reasoning, a     passes at 833 to 1,000 ps,
-     discarded last input row are not yet              layer started in that window would      where the draws leave no beat
-     taken (961 of 972). The activation                take the rest of that row as its first  of the last row untaken when
-     input goes on taking them after busy              beats, the failure of case S3.          busy falls. No run of the
-     fell, though section Control accepts                                                      sign-off list covers it.
-     beats only while busy.
+G7   Found by hand runs of the bench at 800  serious   ECO 2 in Release 1.5 (eco/eco2.patch),  ``+test=random +seed=10`` at
+     ps. In the random run with seed 10,               on both layouts in the configurations   800 ps fails on the RTL of
+     busy falls at a stride-2 layer's last             ``dsc_engine_eco2`` and                 Releases 1.0 and 1.1 and
+     result beat while 11 beats of its                 ``dsc_engine_1200_eco2``. A layer ends  passes at 833 to 1,000 ps (run
+     discarded last input row are not yet              at the later of its last result beat    R19). ``+test=stride2``, whose
+     taken (961 of 972). The activation                and its last input beat, and            new stride-2 layers hold the
+     input goes on taking them after busy              ``act_tready`` is high only while       last input row past the last
+     fell, though section Control accepts              busy, which the assertion               result beat at R = 1 and R =
+     beats only while busy. By reasoning, a            ``input_ready_only_while_busy``         8, with and without
+     layer started in that window would                checks. Releases 1.0 to 1.4 keep the    back-pressure, and the stride2
+     take the rest of that row as its first            fault as erratum G7, with the           and random runs at 800 to
+     beats, the failure of case S3.                    workaround in Vetchling-DSC             1,000 ps on ECO 2's RTL (run
+                                                       integration.                            R22). The assertion in every
+                                                                                               run, and the sign-off of both
+                                                                                               ECO 2 configurations with the
+                                                                                               planted fault
+                                                                                               busy_ends_at_last_result (run
+                                                                                               R24)
+L1   The input end was planned as a port     serious   The input end comes from the            Sign-off setup at SS on both
+     path, not a register path. The last               ``accepting`` flop alone. The register  ECO 2 layouts, and the named
+     beat in the same cycle is ``accept``              terms are joined into one net beside    path at 943 and 833 ps in the
+     with the layer's last beat, and                   the busy flop, so ``layer_done`` still  run record (run R24)
+     ``accept`` starts at the                          reaches busy through one gate. The
+     ``act_tvalid`` pin with 400 ps outside            path from ``res_tready`` to busy is
+     (515 ps left inside at 943 ps, 405 ps             budgeted at 465 ps at 943 ps and 355
+     at 833 ps), crossing about 100 um from            ps at 833 ps, and reported by name.
+     the input buffer to control. The
+     grade's local path from ``act_tvalid``
+     to ``act_tready`` has only +23.5 ps
+     routed (run R17), and one repair
+     buffer stage on that wire costs 76 to
+     100 ps (run R16). The result end also
+     adds a gate on the path from
+     ``res_tready`` to busy, beside the
+     grade's worst path (+12.3 ps).
+L2   ROWS_DONE equal to R no longer means    serious   Vetchling-DSC interface (STATUS,        ``+test=stride2``, whose new
+     idle, but the documents said it did.              Errors, ROWS_DONE and BUSY_CYCLES) and  layers write LAYER as soon as
+     Vetchling-DSC interface tied busy to              integration give the later of the two   busy falls and check the
+     the last result beat in sections                  ends, state that ROWS_DONE can read R   results (run R22)
+     STATUS and Errors, and the integration            while busy is set, and poll busy only.
+     notes polled for busy reading 0 or
+     ROWS_DONE reading R. In the stride2
+     case with the last row sent after the
+     last result, ROWS_DONE reads 8 at once
+     and busy falls about 54 cycles (51 ns)
+     later, the time of one 54-beat row. A
+     driver that writes LAYER on ROWS_DONE
+     gets ERROR, and its next start runs
+     with the previous LAYER.
+L3   The bench's own end-of-layer checks     moderate  Both checks take a layer's end as the   ``+test=stride2`` and
+     would fail the fix. They failed a                 later of its last result beat and its   ``+test=random`` on ECO 2's
+     layer whose busy was still set 4                  last input beat.                        RTL at 800 to 1,000 ps (run
+     cycles after its last result beat, and                                                    R22)
+     held BUSY_CYCLES within 8 cycles of
+     that beat.
+L4   A run of its own for the directed case  moderate  The directed case joins the stride2     The design check of both ECO 2
+     would be the bench's thirteenth, and              run as further layers.                  configurations (run R24)
+     the sign-off command allows twelve at
+     most.
+L5   The older configurations' faults check  minor     While G7 stands, tb/pending lists the   tb/pending, and the sign-off
+     would pass without showing anything.              bench, coverage, mutants, planted       of the older configurations by
+     Once the stride2 run fails on their               faults and gate-level items of          name
+     RTL, every planted fault counts as                ``dsc_engine``, ``dsc_engine_eco1``
+     caught, as in run R17, where the                  and ``dsc_engine_1200``.
+     faults check passed 5 of 5 while the
+     reset_ack run failed.
 ===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the

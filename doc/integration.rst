@@ -117,10 +117,28 @@ These differ from Release 1.1:
   The views hold it at the top with 733.4 ps of slack at the slow corner in the
   hand-off harness of run R17 (502.4 ps in the block's flat timing).
 * Power. The workload's power and the leakage at the slow corner are given in
-  the README, section Release 1.3, against Release 1.1's.
+  Vetchling-DSC release notes, section Release 1.3, against Release 1.1's.
 
 The row times in cycles are unchanged, 2,049 dense and 1,025 half zero in the
 workload run, so a row takes 1,706.8 ns and 853.8 ns at 833 ps.
+
+What Release 1.5 changes
+------------------------
+
+Release 1.5 applies ECO 2 to both layouts (Vetchling-DSC specification,
+section ECO 2: end of a stride-2 layer). ``dsc_engine_eco2`` is Release 1.1's
+layout with ECO 2 at 943 ps, and ``dsc_engine_1200_eco2`` the 1.2 GHz grade's
+at 833 ps. The ports are unchanged, and so is the function at stride 1. At
+stride 2 busy can stay set after the last result beat until the last input
+row has been taken, which changes how a driver waits for the end of a layer
+(see `Loading and starting a layer`_).
+
+``make eco2-handoff`` builds the views of ``dsc_engine_eco2`` into
+build/eco2/handoff, and ``make grade-eco2-handoff`` those of
+``dsc_engine_1200_eco2`` into build/grade1200_eco2/handoff, under the same
+names as above. ``make eco2-lef-pins`` and ``make grade-eco2-lef-pins``
+compare each abstract's pins with Release 1.0's: the outline and all 248 pins,
+with their shapes and layers, are equal in both (run R23).
 
 What Release 1.2 changes
 ------------------------
@@ -380,8 +398,8 @@ loading of a layer ahead of its start.
 #. Write 1 to CTRL. STATUS.busy rises and the activation stream opens.
 #. Let the tile buffer send stride x R + 2 input rows. It may offer the first
    beat at any time, and the beat is taken after the start.
-#. Read STATUS until busy reads 0, or ROWS_DONE until it reads R. The
-   post-processing block receives R result rows.
+#. Read STATUS until busy reads 0. The post-processing block receives R result
+   rows.
 #. Read STATUS.tlast_error, and clear it by writing 0x0000_0004.
 
 A full load of a 64-to-64 layer is 1,024 WEIGHT writes and up to 512 PARAM
@@ -390,6 +408,54 @@ rate a full load takes about 31 us. Weights and parameters are kept between
 layers, and you only need to reload what changes. While busy is set, you
 cannot read or write either SRAM, write LAYER or start a layer. These
 accesses get ERROR.
+
+Wait for busy to read 0, never for ROWS_DONE to read R, before you write
+LAYER or either SRAM. A layer ends when its last result beat has been accepted
+and its last input beat has been taken, whichever is later. At stride 2 the
+last input row feeds no output, so ROWS_DONE can read R while busy is still
+set, for as long as that row takes to arrive. A LAYER or SRAM write made then
+gets ERROR, and a start that follows it runs with the previous LAYER.
+
+Erratum G7 of Releases 1.0 to 1.4
+---------------------------------
+
+In Releases 1.0 to 1.4, the 1.2 GHz grade included, busy falls on the edge
+that accepts the last result beat, whatever the input. ``act_tready`` does not
+follow busy. It stays high until the edge that takes the layer's last input
+beat, or an npu reset. At stride 1 this is harmless, because the last input
+row is needed for the last output row and is always taken first. At stride 2
+the last input row feeds no output, so its beats can still be arriving when
+busy falls. They are then taken while STATUS reads idle, and they still
+belong to the finished layer. No register shows this state.
+
+Two accesses made in that window get OKAY but corrupt the input stream:
+
+* A start clears the input buffer's counts and its two-beat skid buffer. The
+  rest of the previous layer's last row is then taken as the first beats of
+  the new layer, and every result of the new layer is wrong.
+* A LAYER write changes the configuration by which the input buffer counts the
+  remaining beats (channel blocks, stride and rows). Where the new row length
+  or last row differ from the old, the count ends away from the row's real
+  end. It then either leaves beats of the old row for the next layer to take,
+  or goes on taking the next layer's beats while idle.
+
+SRAM accesses in the window are not affected. If you integrate an older view,
+you must therefore make sure that no LAYER write and no start falls between a
+stride-2 layer's last result beat and its last input beat. Either of these is
+enough:
+
+* The driver writes LAYER and starts the next layer only once the tile buffer
+  reports that it has delivered every input beat of the previous layer
+  (stride x R + 2 rows), in addition to busy reading 0.
+* The post-processing block holds ``res_tready`` low on the layer's last result
+  beat (``res_tlast`` of row R) until the last input beat has been taken. Busy
+  then falls on the same edge as ``act_tready`` or later. The driver waits for
+  busy alone.
+
+The tile buffer may still offer the next layer's first beats at any time,
+because ``act_tready`` is low from the edge that takes a layer's last input
+beat until the next start. Release 1.5 mends the erratum with ECO 2
+(Vetchling-DSC specification, section ECO 2: end of a stride-2 layer).
 
 Measured and not measured
 =========================

@@ -77,7 +77,9 @@ A layer with C_in channels, stride s and R output rows takes s x R + 2 rows of
 channel block b = k div 18. The beats are thus in channel blocks of 8 ascending
 and, within a block, in pixels 0 to 17 ascending. Byte i of the beat is channel
 8b + i. At stride 2, column 17 of every row and the whole last row of the layer
-are accepted and never read, and you must still send them.
+are accepted and never read, and you must still send them. The last row can
+arrive after the layer's last result beat, and the layer stays busy until it
+has been taken (see `STATUS`_).
 
 ===========================  ============================  ============================
 Layer                        Beats a row                   Beats a layer
@@ -187,7 +189,9 @@ STATUS
 Bits  Field          Access      Reset       Meaning
 ====  =============  ==========  ==========  =========================================
 0     busy           R           0           a layer runs, from the start until its
-                                             last result beat is accepted
+                                             last result beat is accepted and its
+                                             last input beat is taken, whichever
+                                             is later
 1     npu_ready      R           1           1 when the read is performed by the npu
                                              side, 0 when the read is answered during
                                              an npu reset
@@ -196,12 +200,18 @@ Bits  Field          Access      Reset       Meaning
 31:3                 R           0           read 0
 ====  =============  ==========  ==========  =========================================
 
-Busy rises at the end of the npu_clk cycle in which a start is performed and
+Busy rises at the end of the npu_clk cycle in which a start is performed. It
 falls at the end of the cycle in which the result beat with ``res_tlast`` of
-the last row is accepted. A start does not clear tlast_error. Writing 0 to a
-bit, and writing bits 0, 1 and 31:3, has no effect. STATUS reads 0x0000_0002
-when the engine is idle with no error, and 0x0000_0000 when the read is
-answered during an npu reset (see `Accesses and resets`_).
+the last row is accepted, if the layer's last input beat was taken on an
+earlier edge. Otherwise it falls on the edge after the one that takes the last
+input beat. At stride 1 the last result beat always comes later. At stride 2
+the last input row feeds no output, so busy can stay set after the last result
+beat for as long as that row takes to arrive. A source that withholds the row
+keeps the engine busy until the row arrives or an npu reset ends the layer. A
+start does not clear tlast_error. Writing 0 to a bit, and writing bits 0, 1
+and 31:3, has no effect. STATUS reads 0x0000_0002 when the engine is idle with
+no error, and 0x0000_0000 when the read is answered during an npu reset (see
+`Accesses and resets`_).
 
 ROWS_DONE and BUSY_CYCLES
 -------------------------
@@ -218,8 +228,12 @@ BUSY_CYCLES  31:0   R       0      npu_clk cycles with busy set since the last
 
 Both counters are cleared at the end of the cycle in which a start is
 performed, so after a layer BUSY_CYCLES equals the number of npu_clk cycles in
-which busy was set, and ROWS_DONE equals R. An npu reset clears both. A read
-returns the value in the npu_clk cycle in which the access is performed.
+which busy was set, up to the later of the two ends given under `STATUS`_, and
+ROWS_DONE equals R. At stride 2 ROWS_DONE can read R while busy is still set,
+for as long as the last input row takes to arrive. ROWS_DONE equal to R
+therefore does not mean that the engine is idle. Only busy reading 0 does. An
+npu reset clears both. A read returns the value in the npu_clk cycle in which
+the access is performed.
 
 AHB-Lite transfers
 ==================
@@ -290,12 +304,15 @@ npu side    any access, except a STATUS read, whose request reaches the npu side
 The npu side samples busy once while it handles an access, in the npu_clk
 cycle in which it takes the request. That is the cycle after the second
 npu_clk edge that follows the rise of ``req``. Busy falls on the npu_clk edge
-that accepts the layer's last result beat. An access whose ``req`` rises at
-time t therefore gets ERROR for busy exactly when the last result beat is
-accepted on or after the third npu_clk edge after t. Where an npu_clk edge
-falls within a flop's setup and hold window of the rise of ``req``, the npu
-side may take the request one cycle later. A write to CTRL with bit 0 = 0 while
-busy gets OKAY and has no effect.
+given under `STATUS`_, which is the edge that accepts the layer's last result
+beat or, at stride 2, can be the edge after the one that takes its last input
+beat. An access whose ``req`` rises at time t therefore gets ERROR for busy
+exactly when busy falls on or after the third npu_clk edge after t. At stride
+2 this includes accesses made after ROWS_DONE reads R, while the last input
+row is still arriving. Where an npu_clk edge falls within a flop's setup and
+hold window of the rise of ``req``, the npu side may take the request one
+cycle later. A write to CTRL with bit 0 = 0 while busy gets OKAY and has no
+effect.
 
 Memory layouts
 ==============

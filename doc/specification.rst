@@ -37,6 +37,12 @@ row of the layer is therefore accepted and never read, and input column 17 is
 never read either. The row count is fixed this way so that a sender that sends
 whole tiles never leaves a row behind for the next layer.
 
+A stride-2 layer thus takes 2R + 2 input rows, and its last row (row 2R + 1)
+feeds no output. The tile buffer streams rows as the camera delivers them, so
+that row can still be arriving after the layer's last result beat has been
+accepted. This is normal operation, and the layer lasts until the row has been
+taken (see `Control`_).
+
 Arithmetic
 ----------
 
@@ -251,10 +257,46 @@ The start is refused while a layer runs. At the start the control unit raises
 cycles with busy set. Every unit clears its own counters on ``layer_start``,
 the result buffer's ROWS_DONE count of accepted rows included, and reads the
 configuration from LAYER, which cannot be written while busy and is therefore
-constant for the whole layer. The input buffer accepts beats only while busy
-and only until it has taken the layer's stride x R + 2 rows. When the last
-result beat of the layer is accepted, the result buffer pulses ``layer_done``
-and busy falls.
+constant for the whole layer. The input buffer accepts beats from the cycle
+after ``layer_start`` until it has taken the layer's stride x R + 2 rows. When
+the last result beat of the layer is accepted, the result buffer pulses
+``layer_done``.
+
+A layer ends when its last result beat has been accepted and its last input
+beat has been taken, whichever comes later, and busy falls at that end.
+
+* At stride 1 the last input row feeds the last output row, so the last
+  result beat is always the later. Busy falls on the npu_clk edge that accepts
+  it.
+* At stride 2 the last input row feeds no output, and its beats can be taken
+  after the last result beat. Busy then falls on the edge after the one that
+  takes the last input beat. This also holds when both beats are taken on the
+  same edge.
+
+BUSY_CYCLES counts up to that end, and ROWS_DONE can read R while busy is
+still set, for as long as the last input row takes to arrive. A source that
+withholds the last row keeps the engine busy, as it would for any other row.
+STATUS shows it, and an npu reset ends the layer. ``act_tready`` is high only
+while busy, so no beat is taken for a layer that has ended or not yet started.
+The assertion ``input_ready_only_while_busy`` in ``dsc_engine`` checks this in
+every simulation.
+
+Control takes the input end from the input buffer's ``accepting`` flop alone
+(output ``input_open``), which falls on the edge that takes the layer's last
+beat and is set again at ``layer_start``. It never uses the beat of the same
+cycle, because a beat's acceptance starts at the ``act_tvalid`` pin and would
+have to cross the die to the busy flop within the activation port's budget.
+The result end is ``layer_done``, or the ROWS_DONE count equal to R, which
+holds until the next ``layer_start``. The register terms (count equal to R,
+``accepting`` low, not ``layer_start``) are joined into one net beside the
+busy flop, so ``layer_done``, which starts at the ``res_tready`` pin, reaches
+busy through one gate. The count is masked in the first cycle of busy,
+because it still holds the previous layer's R there and would end the new
+layer at once.
+
+Releases 1.0 to 1.4 end a layer at its last result beat alone, and their input
+buffer can go on taking the last row after busy has fallen (erratum G7, see
+`ECO 2: end of a stride-2 layer`_).
 
 The parameter SRAM is read by both convolution units during a layer and by the
 AHB port only while idle. Its read arbiter grants in the cycle of the request,
@@ -492,7 +534,8 @@ present models both fail every run (see `Verification plan`_).
 Power
 -----
 
-The power figures of the ECO are given in the README, section Release 1.1.
+The power figures of the ECO are given in Vetchling-DSC release notes,
+section Release 1.1.
 Note that the macros' views charge a clock edge alike whether the macro is
 selected or not. A compiled memory spends far less on a deselected cycle, so
 the saving that the views show is larger than a real memory would give.
@@ -592,8 +635,60 @@ Synthesis maps to RVT and LVT, as for the release, and the repairs add SLVT
 where they need it. Leakage recovery on the routed layout then works as in
 the released Vt plan, with its 15 ps setup guard band, and leaves the clock
 cells and the ``scan_en`` tree alone. The figures of the grade's Vt mix,
-utilization, clock tree and power are in the README's table of targets and
-results.
+utilization, clock tree and power are in the table of targets and results of
+Vetchling-DSC release notes, and those of its ECO 2 layout in the README's.
+
+ECO 2: end of a stride-2 layer
+==============================
+
+In Releases 1.0 to 1.4 busy falls at ``layer_done`` alone. The input buffer's
+``accepting`` flop falls only at the layer's last input beat or a reset, and
+``act_tready`` follows it, not busy. At stride 2 the last input row can still
+be arriving when the last result beat is accepted, so ``act_tready`` stays
+high after busy has fallen and the rest of the row is taken while the engine
+is idle. A layer started in that window takes those beats as its own first
+beats, which is the failure of case S3 (Vetchling-DSC design review, row G7).
+The testbench found it only at 800 ps, in the random run with seed 10, because
+its stride-2 stimulus left no beat of the last row untaken when busy fell at
+833 to 1,000 ps.
+
+ECO 2 ends a layer at the later of its last result beat and its last input
+beat, as section `Control`_ gives. The RTL change is eco/eco2.patch, which the
+build applies after eco/eco1.patch to a copy of rtl/, and rtl/ stays frozen.
+The patch adds the output ``input_open`` of ``act_input``, a few gates in front
+of the busy flop's input and the assertion ``input_ready_only_while_busy``. It
+adds no register, so the scan chains are unchanged. At stride 1 the end of a
+layer does not move, so the row times and the BUSY_CYCLES of a stride-1 layer
+do not change (2,049 and 1,025 cycles in the workload run of run R19, before
+ECO 2).
+
+The change is made as an ECO on both released layouts, each in a sign-off
+configuration of its own.
+
+========================  ======================================  =======  =========================  ==========
+Configuration             Starts from                             npu_clk  Limits                     Power goal
+========================  ======================================  =======  =========================  ==========
+``dsc_engine_eco2``       Release 1.1's final database, the       943 ps   Release 1.1's, ``frozen``  36 mW
+                          output of ECO 1                                  against Release 1.1's
+                                                                           final DEF
+``dsc_engine_1200_eco2``  the 1.2 GHz grade's final database      833 ps   the grade's                40.7 mW
+========================  ======================================  =======  =========================  ==========
+
+The ECO finds busy's next-state cell and the registers of the new terms by a
+query of the database. The comparison of ROWS_DONE's count with R is placed
+beside the registers that it reads, because ``cfg_out_rows`` also starts the
+input buffer's row paths, which lose slack when their nets are drawn out to
+busy. Only the joined term runs to busy, where one gate beside the next-state
+cell joins it with ``layer_done``. Where ``layer_done`` comes inverted from an
+inverter of its own, the gate takes that inverter's place, so that
+``res_tready`` meets no more gates than before. The new cells are legalized
+without moving any cell that stands, and only the changed nets are routed
+again. Hold and transition are checked on those nets at both corners.
+
+The path from ``res_tready`` to busy is a port path, with 465 ps left inside
+the block at 943 ps and 355 ps at 833 ps (see `Budgets at 833 ps`_). The run
+record of each ECO 2 layout reports it by name. Every other new path starts at
+a register.
 
 Floorplan
 =========
@@ -861,7 +956,15 @@ Run                             Checks
                                 and 10 to 15, and fails above 2,100 or 1,100.
 ``+test=stride2``               stride2 case (8 rows, discarded last row and column) twice, the
                                 second layer's beats offered from the cycle after the first
-                                layer's last beat and none taken before its start
+                                layer's last beat and none taken before its start. Then nine
+                                stride-2 layers queued at once. In four of them (R = 1 and R = 8,
+                                with and without back-pressure) the source holds the last input
+                                row until the last result beat has been accepted, and meanwhile
+                                STATUS must show busy with ROWS_DONE at R, and a LAYER write and
+                                a start must get ERROR. In five (R = 1) the last input beat is
+                                taken 2 cycles before to 2 cycles after the last result beat.
+                                Each next layer's LAYER write and start are the first accesses
+                                after busy reads 0, and every result is checked
 ``+test=small``                 small8 then small16 (drain-bound). Fails if a small8 row interval
                                 exceeds 580 cycles, 10% over the estimate.
 ``+test=sparse``                sparse then zero cases (every residue mod 4, all-zero channels and
@@ -914,11 +1017,29 @@ matched. The bench fails if it finds no parameter SRAM model or more than one.
 The SRAM models also age read data, as section `SRAM models of the testbench`_
 describes.
 
-All 12 runs pass on the RTL of both releases, in about 11 s together with the
-two-state simulator, and the same runs pass on the RTL in the four-state
-simulator. The workload run gives ``dense_row_cycles`` 2,049 and
-``sparse_row_cycles`` 1,025, and the small run a small8 row interval of 544
-cycles.
+At the end of every layer the bench polls STATUS and ROWS_DONE, and takes the
+layer's end as the later of its last result beat and its last input beat. It
+fails if busy falls before that end or is still set 4 npu_clk cycles after
+it, if ROWS_DONE falls or exceeds R, and if BUSY_CYCLES after the layer is
+more than 8 cycles away from the cycles between the start and that end. It
+also checks BUSY_CYCLES exactly against the edge on which busy must fall (see
+`Control`_), counted from the first edge at which ``act_tready`` is high for
+the layer. Every run fails if ``act_tready`` is high after the last input beat
+of the started layers and before the next start.
+
+With Release 1.4's bench, all 12 runs pass on the RTL of both releases, in
+about 11 s together with the two-state simulator, and the same runs pass on
+the RTL in the four-state simulator. The workload run gives
+``dense_row_cycles`` 2,049 and ``sparse_row_cycles`` 1,025, and the small run
+a small8 row interval of 544 cycles. On the RTL of ECO 2 the 12 runs pass with
+the extended stride2 run, with the same figures, in 23 to 28 s together on a
+shared machine (run R22).
+
+The stride2 run's new layers hold the last input row past the last result
+beat, which the RTL of Releases 1.0 and 1.1 does not handle (erratum G7).
+While G7 stands, tb/pending lists the bench, coverage, mutants, planted faults
+and gate-level items of the configurations ``dsc_engine``, ``dsc_engine_eco1``
+and ``dsc_engine_1200``.
 
 The sign-off command runs the testbench on the RTL and on the netlists, runs
 the mutants, and measures coverage. The project writes no copy or wrapper of
@@ -942,7 +1063,8 @@ Release 1.2.
 
 Each sign-off configuration also plants five faults in a copy of the project,
 and the bench must catch each one. The first four take back the fix of a
-design review finding.
+design review finding. The two ECO 2 configurations plant a sixth,
+busy_ends_at_last_result, which takes ECO 2 back.
 
 =========================  =========  ==============================================
 Fault                      Finding    Caught by
@@ -950,11 +1072,15 @@ Fault                      Finding    Caught by
 no_snapshot_interlock      R1         an assertion of ``pw_unit`` in the small run
 no_holdoff                 S2         the slave's assertion ``request_held_off``,
                                       and without it the reset_ack run's scoreboard
-beat_after_layer_end       S3         the stride2 run (a beat taken beyond the
-                                      started layers)
-layer_while_busy           S4         the ahb run
+beat_after_layer_end       S3         the stride2 run (``act_tready`` high after the
+                                      last input beat of the started layers)
+layer_while_busy           S4         the stride2 run (a LAYER write while the last
+                                      input row holds busy gets OKAY)
 late_param_read            E2         every run (a parameter read-back returns a
                                       rotated word)
+busy_ends_at_last_result   G7         the assertion ``input_ready_only_while_busy``
+                                      in the stride2 run, and without it the run's
+                                      STATUS check while a last input row is held
 =========================  =========  ==============================================
 
 With the hold-off and the assertion both removed, the reset_ack run fails at
@@ -1026,14 +1152,16 @@ for the phase to drift into the window). Its 584 searches each reached their win
 ps, 568 of them needed a stretched low phase, of at most 728 ps. The workload run gives 2,049
 and 1,025 cycles at every period. At 800 ps the random run with seed 10 fails on both RTLs, on
 a stride-2 layer whose last beats are taken after busy falls (Vetchling-DSC design review,
-row G7). Every other run passes at every period.
+row G7). Every other run passes at every period. On the RTL of ECO 2 all 12 runs pass at 800,
+833, 870, 900, 943 and 1,000 ps, random seed 10 at 800 ps included (run R22).
 
 Targets
 =======
 
 Every target of the requirements is listed here with its limit and the check
 that measures it. The measured figures, with the run and commit that gave
-each, are in the README's table of targets and results, and the run records
+each, are in the README's table of targets and results for the current
+release and in Vetchling-DSC release notes for earlier ones. The run records
 are in runs/.
 
 ==================  ========================================  ========================================
@@ -1088,4 +1216,6 @@ One change followed the freeze. The handshake assertion ``request_ends_with_ack`
 in ``ahb_slave`` now also allows ``req`` to fall at an edge after both resets
 cleared it. The reset_ack run's sweep of both resets over a pending write
 failed on the assertion alone, with every answer correct at the ports. The
-assertion is not synthesized, so the netlist is unchanged (run R08).
+assertion is not synthesized, so the netlist is unchanged (run R08). ECO 1
+and ECO 2 change a copy of the RTL through their patches, and rtl/ itself
+stays as frozen.
