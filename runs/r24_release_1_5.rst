@@ -73,7 +73,8 @@ CI
 
 ``.ci/run`` on commit ``597e0c7`` in a fresh clone with an empty HOME passed its 11 steps in
 628 s, while R24's layout stages shared the machine (the function checks of both ECO 2
-configurations 520 and 528 s, side by side).
+configurations 520 and 528 s, side by side). On commit ``b793816``, which adds only records and
+documents, it passed its 11 steps in 729 s alone on the machine.
 
 Not covered
 ===========
