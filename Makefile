@@ -61,13 +61,20 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	  echo "$(1): done in $$$$((SECONDS - start)) s"
 endef
 
+# A layout of its own (the derivative) names its own floorplan, grid and placement scripts;
+# their extra inputs go in the *_INPUTS lists
 FLOOR_PLACES_DEF ?=
-$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYN_NETLIST) $(SDC) $(FLOOR_PLACES_DEF)))
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+PLACE_REPAIR_TCL ?= flow/place_repair.tcl
+FLOORPLAN_INPUTS ?=
+PLACE_REPAIR_INPUTS ?=
+$(eval $(call layout_stage,2_1_floorplan,$(FLOORPLAN_TCL),$(SYN_NETLIST) $(SDC) $(FLOOR_PLACES_DEF) $(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_1_floorplan.odb $(SDC)))
-$(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_2_scan_swap.odb))
+$(eval $(call layout_stage,2_3_pdn,$(PDN_TCL),$(FLOW_DIR)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,flow/place.tcl,$(FLOW_DIR)/2_3_pdn.odb $(SDC)))
 $(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_global_place.odb $(SDC)))
-$(eval $(call layout_stage,3_place,flow/place_repair.tcl,$(FLOW_DIR)/3_2_scan_stitch.odb $(SDC)))
+$(eval $(call layout_stage,3_place,$(PLACE_REPAIR_TCL),$(FLOW_DIR)/3_2_scan_stitch.odb $(SDC) $(PLACE_REPAIR_INPUTS)))
 
 floorplan: $(FLOW_DIR)/2_3_pdn.odb
 	python3 scripts/utilization.py $(FLOW_DIR)/2_2_scan_swap.def --target 54 $(addprefix --lef ,$(LEFS))
@@ -100,6 +107,7 @@ include tools/equivalence.mk
 -include flow/eco1.mk
 -include flow/grade1200.mk
 -include flow/eco2.mk
+-include flow/compact.mk
 
 # Sign-off of release 1.5: the flows of both start layouts, ECO 2 on each, the sign-off command on
 # both ECO 2 configurations side by side, and the project's own checks of what it does not
