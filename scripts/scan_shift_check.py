@@ -2,6 +2,7 @@
 # Scan chain trace and shift simulation
 
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -586,10 +587,15 @@ def check(netlist_path, args):
             asynchronous.append(name)
         else:
             plain.append(name)
-    stranded = [n for n in scan_flops if n not in on_chain]
+    left_out = [n for n in scan_flops if n not in on_chain and any(fnmatch.fnmatchcase(n, pattern)
+                                                                    for pattern in args.off_chain)]
+    stranded = [n for n in scan_flops if n not in on_chain and n not in left_out]
     print(f"scan: {len(scan_flops)} scan flops, {sum(t['length'] for t in traced)} on chains, "
           f"{len(asynchronous)} flops with asynchronous pins off the chains, {len(plain)} plain flops",
           flush=True)
+    if args.off_chain:
+        print(f"scan: {len(left_out)} scan flops left off the chains by name ({', '.join(args.off_chain)}): "
+              f"{args.off_chain_reason}", flush=True)
     if stranded:
         failures.append(f"{len(stranded)} scan flops on no chain, first {stranded[0]}")
     if plain:
@@ -710,7 +716,13 @@ def main():
                         help="break this chain in a copy of the netlist; pass only if the check fails on it")
     parser.add_argument("--fault", choices=["cut", "gate"], default="cut",
                         help="self-test fault: a scan input tied low, or a clock gate's test pin tied low")
+    parser.add_argument("--off-chain", action="append", default=[], metavar="PATTERN",
+                        help="scan flops, by instance name, that stand on no chain by design")
+    parser.add_argument("--off-chain-reason", default="",
+                        help="why the flops of --off-chain stand on no chain, printed with their count")
     args = parser.parse_args()
+    if args.off_chain and not args.off_chain_reason:
+        parser.error("--off-chain needs --off-chain-reason")
     started = time.time()
     if not Path(args.netlist).exists():
         print(f"scan: FAIL no netlist {args.netlist}")

@@ -44,6 +44,14 @@ puts $report [format "%-28s %9s  %-40s %s" class "slack ps" startpoint endpoint]
 set details {}
 foreach {name options} $classes {
   set options [eval $options]
+  # A class whose pins or ports this netlist lacks, such as the SRAM clock gates before ECO 1,
+  # is listed as absent
+  if {[llength $options] == 2 && ![llength [lindex $options 1]]} {
+    set line [format "%-28s %9s  %s" $name "-" "not in this netlist"]
+    puts $report $line
+    puts "timing_classes: $line"
+    continue
+  }
   with_output_to_variable text [list report_checks {*}$options -path_delay max -corner slow -group_path_count 1 -sort_by_slack \
     -fields {fanout slew} -digits 1]
   if {![regexp -line {^Startpoint: (\S+)} $text -> start] || ![regexp -line {^Endpoint: (\S+)} $text -> finish] ||
