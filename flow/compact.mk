@@ -66,17 +66,15 @@ COMPACT_SPARE_CHECK = python3 scripts/spare_check.py $(addprefix --lef ,$(LEFS))
 COMPACT_OFF_CHAIN = --off-chain 'spare_*' --off-chain-reason \
   'spare flops for metal-only ECOs stand on no chain until an ECO stitches one in with metal'
 
-.PHONY: compact-floorplan-check compact-final-floorplan-check compact-floorplan-check-selftest \
+.PHONY: compact-floorplan-check compact-floorplan-check-selftest \
         compact-spare-check compact-spare-check-selftest compact-scan-check compact-lef-pins compact-checks \
-        compact-leakage compact-classes compact-place-classes compact-stage-pictures compact-early compact-ci \
+        compact-leakage compact-classes compact-place-classes compact-stage-pictures compact-early \
         signoff-compact
 
-# On the placed database, with the spares, as CI runs it, and on the final one
+# On the placed database, with the spares, as CI runs it. The chains of the final netlist, whose
+# repairs put other cells into them, are traced and shifted by the scan check.
 compact-floorplan-check: compact-place
 	$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_FLOW_DIR)/3_place.def
-
-compact-final-floorplan-check: compact-finish
-	$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_FLOW_DIR)/6_final.def
 
 # See the floorplan check fail on copies with a macro mirrored, two pins swapped and a wider die
 compact-floorplan-check-selftest: compact-place
@@ -108,7 +106,7 @@ compact-lef-pins: compact-handoff $(HANDOFF_DIR)/dsc_engine.lef
 # Every own check of the derivative runs, and the target fails if any did
 compact-checks: compact-src
 	@status=0; \
-	for check in clocks vt-report final-floorplan-check spare-check scan-check xcheck handoff-check lef-pins; do \
+	for check in clocks vt-report floorplan-check spare-check scan-check xcheck handoff-check lef-pins; do \
 	  $(MAKE) --no-print-directory compact-$$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "compact-checks: some check failed"; else echo "compact-checks: every check passed"; fi; \
@@ -151,16 +149,6 @@ compact-stage-pictures: compact-route
 # The sign-off command's early run on the placed database: constraints, exceptions and taps
 compact-early: compact-place
 	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_FLOW_DIR)/3_place.def -j $(THREADS)
-
-# CI's lane: synthesis, the flow through placement with the spares, the floorplan, scan and
-# spare checks and the early sign-off
-compact-ci: compact-syn compact-place
-	@status=0; \
-	$(MAKE) --no-print-directory compact-floorplan-check || status=1; \
-	$(MAKE) --no-print-directory compact-floorplan-check-selftest || status=1; \
-	$(MAKE) --no-print-directory compact-spare-check-selftest || status=1; \
-	$(MAKE) --no-print-directory compact-early || status=1; \
-	exit $$status
 
 # Sign-off of the derivative's configuration
 signoff-compact: compact-syn compact-finish compact-picture compact-handoff

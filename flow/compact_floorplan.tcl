@@ -302,9 +302,11 @@ puts "floorplan: [llength $placed] macros placed in the core, on the grid, apart
 
 # Pins: the product's, edge by edge, in the same order and at the same spacing. West and east
 # pins keep their distance from the north edge, below which both the activation pins' logic and
-# the weight SRAM stand; north pins keep their offset from the centre, so that the AHB pins stay
-# within 50 um of it and the clocks at it; the south pins spread over the narrower edge in
-# proportion. Each move is a whole number of the pin layer's track pitches.
+# the weight SRAM stand. North pins keep their offset from the centre, so that the AHB pins stay
+# within 50 um of it and the clocks at it. The south edge is narrower than the product's pins
+# span, so its pins move in groups (pins less than a micron apart), and each group keeps its
+# distance from the nearest of the west corner, the centre and the east corner; within a group
+# the pins keep the product's pitch. Each move is a whole number of the pin layer's track pitches.
 set channel [open $::env(COMPACT_PINS)]
 set pin_lines [split [string trim [read $channel]] "\n"]
 close $channel
@@ -323,12 +325,37 @@ if {[llength $pins] != [llength [$block getBTerms]]} {
 }
 # Track pitch and offset of each pin layer across its pins
 set tracks [dict create M5 {48 12} M6 {64 16}]
-proc on_track {value layer} {
-    lassign [dict get $::tracks $layer] pitch offset
-    expr {round(double($value - $offset) / $pitch) * $pitch + $offset}
-}
 set new_width [expr {round($die_width * $dbu)}]
 set new_height [expr {round($die_height * $dbu)}]
+
+# South groups: each pin's move, by its group's anchor
+set south_shift [dict create]
+set group {}
+set last {}
+proc close_group {} {
+    global group south_shift old_width new_width tracks
+    if {![llength $group]} return
+    set first [lindex $group 0 1]
+    set pitch [lindex [dict get $tracks M5] 0]
+    set anchors [list 0 0 [expr {$old_width / 2.0}] [expr {$new_width / 2.0}] $old_width $new_width]
+    set best {}
+    foreach {old new} $anchors {
+        if {$best eq "" || abs($first - $old) < abs($first - [lindex $best 0])} { set best [list $old $new] }
+    }
+    set shift [expr {round(([lindex $best 1] - [lindex $best 0]) / double($pitch)) * $pitch}]
+    foreach member $group { dict set south_shift [lindex $member 0] $shift }
+    set group {}
+}
+foreach pin $pins {
+    lassign $pin edge name layer x0 y0 x1 y1
+    if {$edge ne "south"} continue
+    set centre [expr {($x0 + $x1) / 2}]
+    if {$last ne "" && $centre - $last >= $dbu} { close_group }
+    lappend group [list $name $centre]
+    set last $centre
+}
+close_group
+
 set placed_pins 0
 foreach pin $pins {
     lassign $pin edge name layer x0 y0 x1 y1
@@ -345,21 +372,22 @@ foreach pin $pins {
                 set x1 [expr {$x1 + $new_width - $old_width}]
             }
         }
-        north - south {
-            set centre [expr {($x0 + $x1) / 2.0}]
-            if {$edge eq "north"} {
-                set shift [expr {round(($new_width - $old_width) / 2.0 / $pitch) * $pitch}]
-                set moved [expr {round($centre) + $shift}]
-                set y0 [expr {$y0 + $new_height - $old_height}]
-                set y1 [expr {$y1 + $new_height - $old_height}]
-            } else {
-                set moved [on_track [expr {round($centre * $new_width / $old_width)}] $layer]
-            }
-            set half [expr {($x1 - $x0) / 2}]
-            set x0 [expr {$moved - $half}]
-            set x1 [expr {$moved + $half}]
+        north {
+            set shift [expr {round(($new_width - $old_width) / 2.0 / $pitch) * $pitch}]
+            set x0 [expr {$x0 + $shift}]
+            set x1 [expr {$x1 + $shift}]
+            set y0 [expr {$y0 + $new_height - $old_height}]
+            set y1 [expr {$y1 + $new_height - $old_height}]
+        }
+        south {
+            set shift [dict get $south_shift $name]
+            set x0 [expr {$x0 + $shift}]
+            set x1 [expr {$x1 + $shift}]
         }
         default { error "floorplan: pin $name on edge $edge" }
+    }
+    if {$x0 < 0 || $x1 > $new_width || $y0 < 0 || $y1 > $new_height} {
+        error "floorplan: pin $name leaves the die"
     }
     set shape [odb::dbBPin_create $term]
     odb::dbBox_create $shape [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1

@@ -130,7 +130,7 @@ foreach point $points {
     lassign $point x y
     set prefix spare_[format %02d $index]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_lo]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
     foreach {kind master_name} $spare_masters {

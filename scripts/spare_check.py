@@ -146,10 +146,11 @@ def check(design, masters, args, reference=None):
 def bad_copy(text, fault):
     """The DEF with one fault planted: a spare output on a net, or a cluster's flop gone"""
     if fault == "output":
-        match = re.search(r"^(\s*- spare_00_tie_lo\b[^;]*?)(\s*\+|\s*;)", text[text.index("\nNETS"):], re.M)
+        nets = text.index("\nNETS")
+        match = re.search(r"\( spare_00_tie_lo L \)", text[nets:])
         if not match:
-            raise ValueError("no net spare_00_tie_lo to plant the fault on")
-        start = text.index("\nNETS") + match.end(1)
+            raise ValueError("no net on spare_00_tie_lo to plant the fault on")
+        start = nets + match.end()
         return text[:start] + " ( spare_00_inv Y )" + text[start:]
     flop = re.search(r"^\s*- spare_00_flop [^;]*;\n", text, re.M)
     if not flop:
