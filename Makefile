@@ -109,10 +109,11 @@ include tools/equivalence.mk
 -include flow/eco2.mk
 -include flow/compact.mk
 
-# Sign-off of release 1.5: the flows of both start layouts, ECO 2 on each, the sign-off command on
-# both ECO 2 configurations side by side, and the project's own checks of what it does not
-# measure. Each step runs even when an earlier one fails, and the target fails if any did. The
-# older configurations are signed off by name (signoff-release10, signoff-eco1, signoff-grade).
+# Sign-off of release 1.6: the flows of both ECO 2 start layouts and of the derivative, ECO 2 on
+# each start, the sign-off command on the three shipping configurations side by side, and the
+# project's own checks of what it does not measure. Each step runs even when an earlier one
+# fails, and the target fails if any did. The older configurations are signed off by name
+# (signoff-release10, signoff-eco1, signoff-grade).
 SIGNOFF_OUT = $(BUILD)/signoff/dsc_engine
 VT_STAGES = 3_place 4_cts 5_route 6_final
 .PHONY: signoff vt-report
@@ -124,20 +125,21 @@ vt-report: $(FLOW_DIR)/6_final.odb
 	cat $(HANDOFF_DIR)/$(TOP).vt_mix.txt || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Three sign-offs of 5 threads each fill the machine's 15 cores.
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 5
+SHIPPING = $(TOP)_eco2 $(TOP)_1200_eco2 $(TOP)_compact
 signoff: eco2-syn eco2-finish eco2-picture eco2-handoff grade-eco2-syn grade-eco2-finish grade-eco2-picture \
-         grade-eco2-handoff
+         grade-eco2-handoff compact-syn compact-finish compact-picture compact-handoff
 	@status=0; \
-	echo "== ECO 2 on Release 1.1's layout and on the 1.2 GHz grade's, side by side"; \
+	echo "== the three shipping configurations, side by side: $(SHIPPING)"; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP)_eco2 $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff/$(TOP)_eco2.log 2>&1 & product=$$!; \
-	signoff run signoff/$(TOP)_1200_eco2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP)_1200_eco2 \
-	  $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(TOP)_1200_eco2.log 2>&1 & grade=$$!; \
-	wait $$product || status=1; \
-	wait $$grade || status=1; \
-	cat $(BUILD)/signoff/$(TOP)_eco2.log $(BUILD)/signoff/$(TOP)_1200_eco2.log; \
+	pids=""; for name in $(SHIPPING); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$name $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SHIPPING); do cat $(BUILD)/signoff/$$name.log; done; \
 	echo "== own checks of the start layouts"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
@@ -145,12 +147,19 @@ signoff: eco2-syn eco2-finish eco2-picture eco2-handoff grade-eco2-syn grade-eco
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	echo "== own checks of ECO 2 on the 1.2 GHz grade's layout"; \
 	$(MAKE) --no-print-directory grade-eco2-checks || status=1; \
+	echo "== own checks of the derivative"; \
+	$(MAKE) --no-print-directory compact-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	echo "== leakage at the slow corner, before and after ECO 2"; \
 	$(MAKE) --no-print-directory eco2-leakage || status=1; \
 	echo "== worst setup path of each class at the slow corner, before and after ECO 2"; \
 	$(MAKE) --no-print-directory eco2-classes || status=1; \
 	echo "== paths into busy by name, before and after ECO 2"; \
 	$(MAKE) --no-print-directory eco2-busy-paths || status=1; \
+	echo "== the derivative beside the product: leakage, and setup by class placed and final"; \
+	$(MAKE) --no-print-directory compact-leakage || status=1; \
+	$(MAKE) --no-print-directory compact-place-classes || status=1; \
+	$(MAKE) --no-print-directory compact-classes || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 
