@@ -156,10 +156,11 @@ signoff: eco2-syn eco2-finish eco2-picture eco2-handoff grade-eco2-syn grade-eco
 	$(MAKE) --no-print-directory eco2-classes || status=1; \
 	echo "== paths into busy by name, before and after ECO 2"; \
 	$(MAKE) --no-print-directory eco2-busy-paths || status=1; \
-	echo "== the derivative beside the product: leakage, and setup by class placed and final"; \
+	echo "== the derivative beside the product: leakage, setup by class placed and final, paths into busy"; \
 	$(MAKE) --no-print-directory compact-leakage || status=1; \
 	$(MAKE) --no-print-directory compact-place-classes || status=1; \
 	$(MAKE) --no-print-directory compact-classes || status=1; \
+	$(MAKE) --no-print-directory compact-busy-paths || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 

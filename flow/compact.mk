@@ -68,7 +68,7 @@ COMPACT_OFF_CHAIN = --off-chain 'spare_*' --off-chain-reason \
 
 .PHONY: compact-floorplan-check compact-floorplan-check-selftest \
         compact-spare-check compact-spare-check-selftest compact-scan-check compact-lef-pins compact-checks \
-        compact-leakage compact-classes compact-place-classes compact-stage-pictures compact-early \
+        compact-leakage compact-classes compact-busy-paths compact-place-classes compact-stage-pictures compact-early \
         signoff-compact
 
 # On the placed database, with the spares, as CI runs it. The chains of the final netlist, whose
@@ -129,6 +129,16 @@ compact-classes: compact-finish eco2-finish
 	  CLASS_STAGE=6_final FLOW_DIR=$$dir FLOW_SDC=$${pair#*:} $(PNR_RUN) scripts/timing_classes.tcl \
 	    > $$dir/6_final.classes.log 2>&1 || { tail -20 $$dir/6_final.classes.log; status=1; }; \
 	  echo "== $$dir"; grep '^timing_classes: ' $$dir/6_final.classes.log || status=1; \
+	done; exit $$status
+
+# Setup and hold into busy, from res_tready and from the registers of ECO 2's terms, beside the
+# product's
+compact-busy-paths: compact-finish eco2-finish
+	@status=0; for pair in $(COMPACT_COMPARED); do \
+	  dir=$${pair%%:*}; \
+	  FLOW_DIR=$$dir FLOW_SDC=$${pair#*:} $(PNR_RUN) scripts/busy_paths.tcl > $$dir/6_final.busy.log 2>&1 \
+	    || { tail -20 $$dir/6_final.busy.log; status=1; }; \
+	  echo "== $$dir"; grep '^busy_paths: ' $$dir/6_final.busy.log || status=1; \
 	done; exit $$status
 
 # Placed timing by class, the derivative's beside the product's placement (Release 1.0's flow)
