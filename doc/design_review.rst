@@ -14,8 +14,9 @@ and V2 record gaps of the testbench that two surviving mutants showed, closed
 in Release 1.2. Rows G1 to G5 come from the review of the timing plan of the 1.2 GHz grade,
 before its first script, row G6 from the grade's first bench run, and row G7 from the hand runs
 of the bench at other npu_clk periods in Release 1.4. Rows L1 to L5 come from the review of the
-plan of ECO 2, which mends row G7 in Release 1.5. Every fix below is part of the
-specification.
+plan of ECO 2, which mends row G7 in Release 1.5. Rows C1 to C4 come from the review of the
+plan of the derivative ``dsc_engine_compact`` for a square slot, before Release 1.6, worked by
+hand from the documents before any flow ran. Every fix below is part of the specification.
 
 The last column names the testbench run (``+test=NAME`` with its seed), the
 project's own script or the layout run that covers each row. Their results are
@@ -324,6 +325,37 @@ L5   The older configurations' faults check  minor     While G7 stands, tb/pendi
      caught, as in run R17, where the                  and ``dsc_engine_1200``.
      faults check passed 5 of 5 while the
      reset_ack run failed.
+C1   The planned die was larger than the     serious   The core is fixed at 155.52 x 155.52    The slot's goals on die width,
+     slot. A 151.7 um core with the 2.16 um            um (720 site pairs, 288 double rows),   height and area in the sign-off
+     pin margin on each side gives a 156.02            die 159.84 um and 25,548.8 um2, in a    (run R26), and
+     um die (24,342 um2), and the released             slot of 160 x 160 um and 25,600 um2.    ``make compact-floorplan-check``
+     script rounds the core up to its site             The derivative's floorplan script       in CI; the script's stop on a
+     and row grid; a square within the area            takes the slot from the locked goals,   die beyond the slot
+     bound is at most 155.56 um.                       rounds down, and stops if the die's
+                                                       width, height or area exceeds the
+                                                       slot.
+C2   Spare flops with their clock tied low   serious   The spare flop's clock pin is on        The sign-off's constraint,
+     would be unclocked registers, which               npu_clk and the tree builds it as a     structure and timing items and
+     fail the constraint check, and scan               sink; data, scan data and scan enable   the early run in CI (run R26);
+     flops on no chain, which fail the scan            are tied to the cluster's tie-low.      ``make compact-scan-check``,
+     check; at stitching the stitch script             The spares come after stitching and     which leaves ``spare_*`` out by
+     would stop on flops clocked by neither            before the tree, and the scan checks    name; ``make compact-spare-check``
+     clock.                                            leave ``spare_*`` out by name, with     and its self-test
+                                                       that reason.
+C3   The free rows fill much more than the   moderate  The slot is 90% of the product's area.  The fill by region in
+     core's utilization shows. At 85% of               The derivative's own check reports      ``make compact-floorplan-check``
+     the product's area the free rows would            the fill of the free rows west and      (53.2% and 60.9% placed), and
+     fall by 23% and fill to 65% at the                east of the banks, each floorplan is    the placed and global-route
+     start, where legalization has cost 130            judged at placement and global route,   records of run R25
+     ps in this kit.                                   and macros that meet a core edge keep
+                                                       no halo there (free rows 15,410 um2,
+                                                       57.0% filled at placement).
+C4   The product's outline targets cannot    moderate  The 1.3:1 rectangle and 54% stay the    ``make check-floorplan`` on the
+     hold in the slot. In this core 54%                product's targets, met by the           product, unchanged, and
+     allows about 13,060 um2, less than the            product. The derivative's own are the   ``make compact-floorplan-check``
+     14,575 um2 that cells, macros and taps            slot's square die and 60.5% starting    on the derivative (59.8% with
+     need, and a 1.3:1 rectangle does not              utilization within one point.           the spares, run R25)
+     fit a square slot.
 ===  ======================================  ========  ======================================  ==============================
 
 The reviews found these items sound by hand: the sum and product widths, the
@@ -331,4 +363,10 @@ memory layouts, the cycle budget at P = 8, the row SRAM rotation at both
 strides, the mode bindings of the limits, the macro area of 5,618 um2, the pin
 counts against the edges, the port budgets against the flops behind each port,
 the clock tree at about 300 ps with LVT buffers, and static IR drop with the
-macro powers.
+macro powers. The review of the derivative found sound by hand the row SRAM
+column in the new core height, the clock insertion and skew limits over the
+shorter span, static IR drop at the higher current density, the pin pitch on
+every edge and the port budgets. The derivative's first floorplan then broke
+the pin pitch on the south edge, where scaling the pins put some scan outputs
+on neighbouring tracks; the harness check found it, and the pins now keep the
+product's pitch (run R25).

@@ -140,6 +140,56 @@ names as above. ``make eco2-lef-pins`` and ``make grade-eco2-lef-pins``
 compare each abstract's pins with Release 1.0's: the outline and all 248 pins,
 with their shapes and layers, are equal in both (run R23).
 
+What Release 1.6 adds: the derivative for a square slot
+-------------------------------------------------------
+
+Release 1.6 adds ``dsc_engine_compact``, Release 1.5's product function laid
+out again for a square slot of at most 160 x 160 um and 25,600 um2
+(Vetchling-DSC specification, section Derivative for a square slot). Its die
+is 159.840 x 159.840 um (25,548.8 um2), with the core 2.16 um inside each edge.
+Its top module, ports, clocks, modes and port budgets are the product's, and
+its function is Release 1.5's, ECO 2 included, at npu_clk 943 ps. ``make
+compact-handoff`` builds its views from its own final layout into
+build/compact/handoff, under the same names as above, and prints its npu_clk
+insertion delay and skew.
+
+These differ from ``dsc_engine_eco2``:
+
+* Outline and pins. The abstract has the new outline. ``make compact-lef-pins``
+  compares its pins with Release 1.0's: all 248 keep their names, edges,
+  directions, layers and sizes, and each edge keeps its order (west 67, north
+  95 with the supply straps, east 67, south 19). Only their coordinates
+  change, so a pin assignment made for the product keeps its sides and order,
+  but the places must be taken from this abstract. The west and east pins
+  keep their distance from the north edge, the north pins their offset from
+  the centre, and the south pins move in groups at the product's pitch.
+* Supply straps. The M9 straps keep the product's pitch of 19.44 um and
+  offset of 4.0 um from the die's west edge, so fewer of them cross the
+  narrower die.
+* Timing views. Both Liberty views, the SPEF and the netlist come from the
+  derivative's own layout. The npu_clk budgets count from
+  ``spare_41_flop/CLK``, the clock pin of a spare flop, which is the register
+  nearest to the mean arrival; its clock stays on the tree whether or not an
+  ECO takes the spare into use. hclk's count from
+  ``u_ahb.hrdata[9]$_DFF_P_/CLK``. Their arrivals in the hand-off harness of
+  run R25:
+
+  =========  ======  =====================  =====================
+  Clock      Corner  Early arrival (ps)     Late arrival (ps)
+  =========  ======  =====================  =====================
+  npu_clk    SS      250.4                  289.9
+  npu_clk    FF      147.0                  168.4
+  hclk       SS      89.6                   106.6
+  hclk       FF      51.5                   60.5
+  =========  ======  =====================  =====================
+
+* Spare cells. The netlist holds 54 clusters of spare cells named
+  ``spare_NN_KIND``, each with its inputs on its own tie-low and its outputs
+  open, and the spare flops on npu_clk and on no scan chain. A metal-only ECO
+  of the derivative can take them; the specification gives the procedure.
+  Their flops are sinks of the clock tree, so they are in the insertion delay
+  and skew, and they are in the Vt mix.
+
 What Release 1.2 changes
 ------------------------
 

@@ -690,6 +690,176 @@ the block at 943 ps and 355 ps at 833 ps (see `Budgets at 833 ps`_). The run
 record of each ECO 2 layout reports it by name. Every other new path starts at
 a register.
 
+Derivative for a square slot
+============================
+
+A second camera SoC places the engine in a square slot of at most 160 x 160 um
+and 25,600 um2, 90% of the product's 28,483.5 um2, beside its dense array. The
+derivative ``dsc_engine_compact`` lays out Release 1.5's product function in
+that slot at npu_clk 943 ps. It is area recovery by floorplan, not by
+function: every unit and macro keeps the product's size, and the ports,
+clocks, modes, budgets and targets are the product's. Its sign-off
+configuration is signoff/dsc_engine_compact.toml, which includes the locked
+limits (Release 1.5's product limits, the slot's die width, height and area,
+and workload power at most 36 mW). The released layouts stay as released and
+rebuild unchanged.
+
+Its RTL is ECO 2's product RTL: rtl/ with eco/eco1.patch and then
+eco/eco2.patch applied to a copy, with eight outputs per pass, synthesized anew
+at 943 ps in build/compact. It has no RTL change of its own. Its layout runs the
+product's stages from the new synthesis on, with three scripts of its own:
+flow/compact_floorplan.tcl, flow/compact_pdn.tcl and flow/compact_place.tcl,
+which adds the spare cells after the product's placement repair
+(flow/spares.tcl). The released scripts stay as they are. The derivative's
+routing and leakage recovery stages check every routed figure but hold, which
+the timing ECO repairs on the extracted wires and the final stage checks
+(run R25).
+
+The product's outline targets, a 1.3:1 rectangle and 54% starting
+utilization, stay the product's and are met there. The derivative has its own:
+a square die within the slot, and a starting utilization of 60.5% within one
+point on the scan netlist with the spares.
+
+Outline and area
+----------------
+
+The floorplan script reads the slot from the locked goals and takes the
+largest square of whole site pairs (0.216 um) and double rows (0.54 um) that
+leaves the product's 2.16 um pin margin inside it, rounding down. It stops if
+the die's width, height or area exceeds the slot.
+
+================================  ======================  ======================  =================
+Figure                            Product (Release 1.5)   Derivative              Run
+================================  ======================  ======================  =================
+Core                              187.488 x 144.180 um    155.520 x 155.520 um    R25
+                                  (27,032 um2)            (24,186 um2)
+Die                               191.808 x 148.500 um    159.840 x 159.840 um    R25
+                                  (28,483.5 um2)          (25,548.8 um2, 89.7%)
+Cell area after the scan swap     8,806 um2               8,696 um2               R25
+Macros                            5,618 um2               5,618 um2               R25
+Taps                              3,032                   3,019                   R25
+Spare cells                       none                    540 cells, 67 um2       R25
+Starting utilization              53.7%                   59.5%, 59.8% with the   R25
+                                                          spares
+Free rows (core less macros,      17,916 um2              15,410 um2              R25
+halos and keep-outs)
+Fill of the free rows at          49.6%                   57.0%                   R25
+placement
+================================  ======================  ======================  =================
+
+The derivative's cell area is that of its own synthesis of ECO 2's RTL. Its
+free rows fall by 14%, not the 16% that the plan expected, because the macros
+that meet a core edge keep no halo on that side.
+
+Floorplan of the derivative
+---------------------------
+
+The arrangement is the product's, drawn again for the square. The drawing
+shows the macros with ``>`` or ``<`` on the pin side.
+
+::
+
+   north edge, AHB pins within 50 um of the centre, npu_clk and hclk at the centre
+        +------------------------------------------------+
+        |            [PRM]>                        <[WGT] |
+        | [RS2]>                                   <[   ] |
+        |                                          <[   ] |
+   act  |                                                 | res
+        | [RS1]>    <[B0][B1]>                            |
+        |                                                 |
+        | [RS0]>    <[B2][B3]>                            |
+        +------------------------------------------------+
+   south edge, scan ports and npu_rst_n
+
+* The row SRAMs stand in a column flush with the west and south core edges,
+  pins east, where the product keeps a halo inside the west edge.
+* The banks stand back to back in two columns on the south edge, the west
+  column facing the compactor and the east column the pointwise unit. The
+  script puts them on the site where the free rows west and east of the line
+  between the two columns fill alike by the planned cell areas: the pointwise
+  unit, the result buffer, control and the AHB slave east, half the bank
+  arbiter on each side, the rest west. That puts the banks at x = 53.298 um and
+  the line at x = 61.717 um, with 56.3% and 56.2% planned fill; placed, the
+  fill is 53.2% west and 60.9% east (run R25).
+* The parameter SRAM stands flush with the north edge above the banks, pins
+  east to control, and the weight SRAM flush in the north-east corner, pins
+  west to the pointwise lanes. The result buffer sits at the east edge below
+  it.
+* Every macro keeps the product's 2 um halo and 6 um on its pin side, which
+  hold the buffers of about 140 macro inputs on a 42 um edge and the access to
+  their M4 pins, but no halo where it meets the core's edge.
+
+Between the bank columns and the parameter SRAM a channel of about 21 um
+carries the west-east nets that do not cross the macros on M5 and above. The
+placement and global route of the derivative, its congestion map and its
+placed timing by class beside the product's are in run R25.
+
+Pins of the derivative
+----------------------
+
+The pins keep the product's edges, layers and order along each edge
+(flow/compact_pins.tsv, made by scripts/pin_order.py from Release 1.0's
+floorplan). The west and east pins keep their distance from the north edge,
+so that the result pins stay below the weight SRAM. The north pins keep their
+offset from the centre, so the AHB-Lite pins stay within 50 um of it and the
+clocks at it. The south edge is shorter than the product's south pins span, so
+those pins move in groups of neighbours less than a micron apart, each group
+keeping its distance from the nearest of the west corner, the centre and the
+east corner, at the product's pitch of 0.096 um. The abstract's pins keep the
+names, sides, layers, sizes and order of Release 1.0's; only their coordinates
+and the outline change.
+
+Power grid of the derivative
+----------------------------
+
+The grid has the product's structure: M1 and M2 rails, M5 and M6 straps, the
+M5 macro grid and the M8 and M9 mesh with the M9 straps as supply pins. The
+same power in 90% of the area raises the current density by 11.5%. The static
+drop of such a mesh grows with the density and with the square of the strap
+pitch, so at the product's pitches the expected drop is the product's 0.78%
+(run R24) times 1.115, 0.87%. That is within the third of the 3% limit that
+the block keeps for itself, so flow/compact_pdn.tcl derives the product's
+pitches again (5.4 um on M5 and M6, 21.6 um on M7 and M8, 19.44 um on M9):
+tighter M5 and M6 straps would take signal tracks from the denser layout.
+
+Spare cells
+-----------
+
+The derivative carries spare cells for metal-only ECOs. flow/spares.tcl makes
+54 clusters on an 8 x 8 grid over the core, each legalized at the free sites
+nearest its grid point. A grid point off the rows moves to the nearest row
+within half a pitch, and is dropped where a macro covers more. A cluster holds one
+each of INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, XOR2x1 and the
+scan flop SDFHx1, all RVT, and a tie-low cell, named ``spare_NN_KIND``. That is
+540 cells, 1.01% of the placed cells at placement and 0.94% in the final
+layout, and every logic cell lies within 14.1 um of a cluster's centre (at
+most 20 um). The grid is chosen among those of 40 to 60 clusters as the one
+nearest 1% that reaches every logic cell within 17 um, which leaves 3 um for
+legalization.
+
+* Every gate input and the flop's D, SI and SE are tied to the cluster's
+  tie-low, on a net of its own (``spare_NN_low``) that is kept whole, because
+  the layout tool's repair would otherwise give each tied input a tie cell of
+  its own. Outputs stay open.
+* The flop's clock pin is on npu_clk, so the tree builds it as a sink and it
+  counts in the insertion delay and skew. A clock pin tied to a constant would
+  be an unclocked register, which the constraint check fails.
+* The spares are created after scan stitching and before the clock tree, are
+  not dont_touch, and stand fixed, so that no later stage moves them. They are
+  on no scan chain, and the scan checks leave ``spare_*`` out by name for that
+  reason. They count in the placed cells, the area, the tree's sinks and the
+  Vt mix.
+
+A metal-only ECO takes a spare by changing wires alone: it removes the tie
+from the inputs it uses, connects those inputs and the output to the nets of
+the change, and leaves the cells' places and the base layers as they are. A
+spare flop joins a chain with metal: its SI takes the QN of a chain flop
+beside it and its QN drives that flop's old successor, its SE goes onto the
+nearest ``scan_en`` leaf, and the scan shift check runs again with the flop no
+longer left out. The project's spare check (scripts/spare_check.py) measures
+the count, contents, masters, places, ties, clock pins and spread, and that no
+spare output is on a net.
+
 Floorplan
 =========
 
