@@ -33,6 +33,10 @@ R21   529de9c     release sign-off, all   +12.3 ps     0         +7.2 ps    0   
 R22   e1828d1     bench by hand           not run      not run   not run    not run   not run   none   no layout
 R23   efb9da7*    ECO 2 GDS, sign-off     +12.4 ps     0         +4.7 ps    0         0         59.5k  57.2%
 R24   597e0c7     ECO 2 release, both     +12.4 ps     0         +4.7 ps    0         0         59.5k  57.2%
+R25   8072a6e     derivative, placement   -71.5 ps     -5531 ps  +7.7 ps    0         0         53.2k  59.8% start
+                  and route trials
+R26   8256044     derivative GDS,         +13.3 ps     0         +6.2 ps    0         0         57.7k  63.5%
+                  sign-off, all three
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -80,7 +84,14 @@ reference the start's synthesis with the same edit, after which equiv passed in 
 gives Release 1.1's layout with ECO 2; the grade's has +9.5 ps of setup, +7.2 ps of hold, 62.2k
 cells and 58.2%. R23 wrote both configurations' rows in ``runs/signoff.csv``. R24, the release
 run of Release 1.5, rebuilt every layout from a fresh clone and gave SIGNOFF PASS for both ECO 2
-configurations with R23's figures, and the three older layouts equal to R21's.
+configurations with R23's figures, and the three older layouts equal to R21's. R25 laid out the
+derivative ``dsc_engine_compact`` three times, each judged at placement and global route: its row
+gives layout (c), the last, at commit 8072a6e, with placed setup (the pointwise product stage),
+the flow's hold at FF after routing, and the placed cell count and starting utilization with the
+spares. R26 signed off the derivative and both ECO 2 configurations side by side with
+``--record`` on a replaced machine, with SIGNOFF PASS for all three, and wrote the derivative's
+rows in ``runs/signoff.csv``; its row gives the derivative's figures, and those of the ECO 2
+configurations equal R24's.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
@@ -88,4 +99,5 @@ Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff
 ``r11_eco1.rst``, ``r12_release_1_1.rst``, ``r13_bench_1_2.rst``, ``r14_release_1_2.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_scan_enable.rst``, ``r17_grade_signoff.rst`` and
 ``r18_release_1_3.rst``, ``r19_bench_any_period.rst``, ``r20_release_1_4.rst``,
-``r21_release_1_4_repeat.rst``, ``r22_bench_stride2_end.rst``, ``r23_eco2_signoff.rst`` and ``r24_release_1_5.rst``.
+``r21_release_1_4_repeat.rst``, ``r22_bench_stride2_end.rst``, ``r23_eco2_signoff.rst``,
+``r24_release_1_5.rst``, ``r25_compact_placement.rst`` and ``r26_compact_signoff.rst``.

@@ -44,6 +44,21 @@ dsc_engine_1200_eco2,setup_slack_ns,0.00949
 dsc_engine_1200_eco2,synth_cells,54727
 dsc_engine_1200_eco2,timed_endpoints,67113
 dsc_engine_1200_eco2,wire_length_um,379104
+dsc_engine_compact,bench_dense_row_cycles,2049
+dsc_engine_compact,bench_sparse_row_cycles,1025
+dsc_engine_compact,cell_area_um2,9647.57
+dsc_engine_compact,core_area_um2,24186.5
+dsc_engine_compact,die_area_um2,25548.8
+dsc_engine_compact,excepted_endpoints,1632
+dsc_engine_compact,exceptions,12
+dsc_engine_compact,hold_slack_ns,0.006197
+dsc_engine_compact,max_delays_ns,0.943
+dsc_engine_compact,period_ns,0.943
+dsc_engine_compact,power_mw,29.4085
+dsc_engine_compact,setup_slack_ns,0.013348
+dsc_engine_compact,synth_cells,49441
+dsc_engine_compact,timed_endpoints,67044
+dsc_engine_compact,wire_length_um,358981
 dsc_engine_eco1,bench_dense_row_cycles,2049
 dsc_engine_eco1,bench_sparse_row_cycles,1025
 dsc_engine_eco1,cell_area_um2,9760.95
