@@ -4,10 +4,11 @@ Vetchling-DSC release notes
 
 Vetchling-DSC (``dsc_engine``) is the depthwise-separable zero-skip convolution engine of an
 edge-AI camera NPU, hardened flat in ASAP7 at an npu_clk period of 943 ps, with a 1.2 GHz grade
-at 833 ps. These notes keep the targets, figures and open items of Releases 1.0 to 1.4, newest
+at 833 ps. These notes keep the targets, figures and open items of Releases 1.0 to 1.5, newest
 first, as each release stated them. Every release from 1.0 to 1.4 carries erratum G7, the end of
 a stride-2 layer, which Release 1.5 mends with ECO 2 (Vetchling-DSC integration, section Erratum
-G7 of Releases 1.0 to 1.4). Release 1.5 is described in the README.
+G7 of Releases 1.0 to 1.4). Release 1.6, which adds the derivative ``dsc_engine_compact`` and
+ships Release 1.5's two layouts unchanged, is described in the README.
 
 Targets and results
 ===================
@@ -81,6 +82,35 @@ Hand-off views             read and used alone       both SDC files and the harn
                                                      pass                            harness pass; pins equal
                                                                                      Release 1.0's
 =========================  ========================  ==============================  ============================  ========================  =========
+
+Release 1.5
+===========
+
+Release 1.5 applies ECO 2 to both layouts. A layer now ends when its last result beat has been
+accepted and its last input beat has been taken, whichever is later, which matters at stride 2,
+where the last input row feeds no output (Vetchling-DSC specification, section ECO 2: end of a
+stride-2 layer). ``dsc_engine_eco2`` is Release 1.1's layout with ECO 2 at 943 ps, and
+``dsc_engine_1200_eco2`` the grade's at 833 ps. It closes design review row G7, with rows L1 to
+L5 of the review of ECO 2's plan. The extended stride2 run fails on the RTL of every earlier
+release and passes on ECO 2's (run R22). At stride 1 nothing changes at the ports, and the row
+times in cycles stay as they were. At stride 2 busy can stay set after ROWS_DONE reads R, until
+the last input row has been taken, so a driver waits for busy to read 0 (Vetchling-DSC
+interface, sections STATUS and Errors).
+
+Release 1.5 is commit ``597e0c7``. Its release run, R24, was a whole ``make signoff`` in a fresh
+clone with an empty build folder, beside the locked limits, with ``--release``, and gave SIGNOFF
+PASS for both ECO 2 configurations, with every figure equal to run R23's. Release 1.6 ships both
+layouts unchanged, so the README's columns for them give Release 1.5's figures. ECO 2 gives up
+38.0 ps of the ``res_tready`` to busy path at 943 ps and 12.6 ps at 833 ps, at the flow's
+timing; at 833 ps that path became the grade's worst at sign-off, +9.5 ps, 2.8 ps below the
++12.3 ps of Release 1.4.
+
+Open in Release 1.5, each with its reason: erratum G7 in the three older configurations, whose
+bench, coverage, mutant and gate-level items ``tb/pending`` lists; thin margins (+9.5 ps of
+setup at SS in the grade and +4.7 ps of hold at FF in the product layout); five survivors of a
+second draw of mutants, not the sign-off command's, outside ECO 2 (run R22); and the items that
+Release 1.4 left open besides G7 and those carried over from Release 1.0 (sections Release 1.4
+and Release 1.1 below).
 
 Release 1.4
 ===========
