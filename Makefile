@@ -125,20 +125,24 @@ vt-report: $(FLOW_DIR)/6_final.odb
 	cat $(HANDOFF_DIR)/$(TOP).vt_mix.txt || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-# Three sign-offs of 5 threads each fill the machine's 15 cores.
+# At most two sign-offs run at a time, six threads each, as in run R24: three side by side, five
+# threads each, went past the machine's 48 GB in run R27, where the kernel stopped one.
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 6
+SIGNOFF_AT_ONCE ?= 2
 SHIPPING = $(TOP)_eco2 $(TOP)_1200_eco2 $(TOP)_compact
 signoff: eco2-syn eco2-finish eco2-picture eco2-handoff grade-eco2-syn grade-eco2-finish grade-eco2-picture \
          grade-eco2-handoff compact-syn compact-finish compact-picture compact-handoff
 	@status=0; \
-	echo "== the three shipping configurations, side by side: $(SHIPPING)"; \
+	echo "== the three shipping configurations, $(SIGNOFF_AT_ONCE) at a time: $(SHIPPING)"; \
 	mkdir -p $(BUILD)/signoff; \
-	pids=""; for name in $(SHIPPING); do \
+	running=0; for name in $(SHIPPING); do \
+	  if [ $$running -ge $(SIGNOFF_AT_ONCE) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  echo "signoff: starting $$name"; \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$name $(SIGNOFF_ARGS) \
-	    > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    > $(BUILD)/signoff/$$name.log 2>&1 & running=$$((running + 1)); \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for name in $(SHIPPING); do cat $(BUILD)/signoff/$$name.log; done; \
 	echo "== own checks of the start layouts"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
