@@ -39,6 +39,7 @@ R26   8256044     derivative GDS,         +13.3 ps     0         +6.2 ps    0   
                   sign-off, all three
 R27   f34b8ec     release run, stopped    not run      not run   not run    not run   not run   none   not reached
                   out of memory
+R28   5d5b2e4     release run, all three  +13.3 ps     0         +6.2 ps    0         0         57.7k  63.5%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -96,7 +97,9 @@ rows in ``runs/signoff.csv``; its row gives the derivative's figures, and those 
 configurations equal R24's. R27, the first release run of Release 1.6, rebuilt every database
 and then ran out of the machine's memory with three sign-off runs side by side, where the kernel
 stopped the derivative's; it gave no verdict, and commit 5d5b2e4 runs at most two sign-offs at a
-time.
+time. R28, the release run of Release 1.6, rebuilt every layout from a fresh clone and gave
+SIGNOFF PASS for all three shipping configurations with R26's figures; its row gives the
+derivative's.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
@@ -105,5 +108,5 @@ Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff
 ``r15_grade_trial.rst``, ``r16_grade_scan_enable.rst``, ``r17_grade_signoff.rst`` and
 ``r18_release_1_3.rst``, ``r19_bench_any_period.rst``, ``r20_release_1_4.rst``,
 ``r21_release_1_4_repeat.rst``, ``r22_bench_stride2_end.rst``, ``r23_eco2_signoff.rst``,
-``r24_release_1_5.rst``, ``r25_compact_placement.rst``, ``r26_compact_signoff.rst`` and
-``r27_release_out_of_memory.rst``.
+``r24_release_1_5.rst``, ``r25_compact_placement.rst``, ``r26_compact_signoff.rst``,
+``r27_release_out_of_memory.rst`` and ``r28_release_1_6.rst``.
