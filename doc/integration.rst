@@ -368,14 +368,20 @@ same clock edge. ``hclk`` is asynchronous to ``npu_clk`` and needs no
 balancing against it. Neither clock is divided inside the block, and every
 port is timed against the clock that enters with it.
 
+``hclk`` may be stopped between AHB transfers, and ``npu_clk`` while the
+engine is idle and ``npu_rst_n`` is high. An AHB access that crosses to the
+npu side, made while ``npu_clk`` is stopped, waits for it with ``hreadyout``
+low. The accesses that the AHB slave refuses itself are answered without
+``npu_clk`` (see Vetchling-DSC interface, section Errors).
+
 Resets
 ======
 
 ``npu_rst_n`` resets the npu domain. It asserts asynchronously into a
 synchronizer, and the internal reset releases at the fourth npu_clk edge after
-the pin rises. The pulse must meet the minimum pulse width of the kit's clear
-pin. ``npu_clk`` must run while ``npu_rst_n`` is low, for two reasons. Every
-register behind the synchronizer, the stream handshake flops included, is
+the pin rises. Hold it low for at least the pulse that Vetchling-DSC
+interface, section Resets, gives. ``npu_clk`` must run while ``npu_rst_n`` is
+low, for two reasons. Every register behind the synchronizer, the stream handshake flops included, is
 reset at a clock edge, and an AHB access in flight ends only when the npu side
 answers it. ``hresetn`` is the synchronous reset of the hclk domain. Drive it
 from the AHB bus reset, synchronized to ``hclk`` outside the block, and hold it
@@ -385,7 +391,9 @@ No order between the two resets is required, since each one alone is defined.
 At power-up, assert both with the clocks running and release them in any
 order. Then read STATUS until npu_ready reads 1 before any other access.
 ``scan_mode`` must be 0 in function mode, because 1 holds the npu domain out
-of reset.
+of reset. After a scan shift, apply both resets in the order that
+Vetchling-DSC interface, section Ports, gives, and load the weights and
+parameters again.
 
 An npu reset alone aborts a layer. The engine keeps no part of it, drops the
 input beats it has taken, and cuts the current result row short without

@@ -53,13 +53,21 @@ Port            Dir   Width  Clock    Budget        Description
 
 The budget is the external delay at the port, for inputs and outputs alike. In
 shift mode every port has 40% of its clock period. ``scan_in[7]`` feeds the
-hclk flops at the head of chain 7, and ``scan_in[6:0]`` feed npu_clk flops.
-The chains exist in the netlist after stitching. In the RTL, ``scan_in`` is not
+hclk flops at the head of chain 7, and ``scan_in[6:0]`` feed npu_clk flops. The
+chains exist in the netlist after stitching. In the RTL, ``scan_in`` is not
 read and ``scan_out`` is 0. A shift leaves every flop on a chain with arbitrary
-contents, but the SRAMs keep their words, because their chip enables are held
-low while ``scan_en`` is high. Both resets must be applied after a shift and
-before function mode, and the weights and parameters need not be loaded again. ``hburst``, ``hprot`` and ``hmastlock`` are not
-ports.
+contents, and the SRAMs keep their words during the shift, because their chip
+enables are held low while ``scan_en`` is high. To leave a shift, set
+``scan_en`` and ``scan_mode`` to 0 and then apply both resets with both clocks
+running: ``npu_rst_n`` for at least the pulse given under `Resets`_, and
+``hresetn`` from before ``npu_rst_n`` falls until after it rises. ``npu_rst_n``
+has no effect while ``scan_mode`` is 1. Until the resets have acted, the flops
+run on from what the chains left, and the outputs are undefined. From the first
+npu_clk edge with ``scan_en`` at 0, the macros' chip and write enables come
+from such flops, and any SRAM word can be overwritten before the reset clears
+them. No order of the scan inputs and resets prevents this, so the weights and
+parameters must be loaded again after a shift. ``hburst``, ``hprot`` and
+``hmastlock`` are not ports.
 
 Activation stream
 =================
@@ -144,8 +152,8 @@ write to lane 3 of word w writes SRAM word w with {lane 3 data, staged lane 2,
 staged lane 1, staged lane 0}. There is one staging register a lane, shared by
 all words, so you must write lanes 0, 1 and 2 of a word before its lane 3, with
 no other WEIGHT write in between. PARAM works the same way with one staging
-register. A write to lane 0 stages, and a write to lane 1 of word w writes
-{lane 1 data, staged lane 0} to word w.
+register of its own. A write to lane 0 stages, and a write to lane 1 of word w
+writes {lane 1 data, staged lane 0} to word w.
 
 A read of WEIGHT or PARAM reads SRAM word w and returns lane l. The staging
 registers cannot be read. They have no reset, keep their contents through an
@@ -207,9 +215,10 @@ earlier edge. Otherwise it falls on the edge after the one that takes the last
 input beat. At stride 1 the last result beat always comes later. At stride 2
 the last input row feeds no output, so busy can stay set after the last result
 beat for as long as that row takes to arrive. A source that withholds the row
-keeps the engine busy until the row arrives or an npu reset ends the layer. A
-start does not clear tlast_error. Writing 0 to a bit, and writing bits 0, 1
-and 31:3, has no effect. STATUS reads 0x0000_0002 when the engine is idle with
+keeps the engine busy until the row arrives or an npu reset ends the layer.
+tlast_error is set on the npu_clk edge after the one that accepts a
+mismatching beat. A start does not clear tlast_error. Writing 0 to a bit, and
+writing bits 0, 1 and 31:3, has no effect. STATUS reads 0x0000_0002 when the engine is idle with
 no error, and 0x0000_0000 when the read is answered during an npu reset (see
 `Accesses and resets`_).
 
@@ -233,7 +242,7 @@ ROWS_DONE equals R. At stride 2 ROWS_DONE can read R while busy is still set,
 for as long as the last input row takes to arrive. ROWS_DONE equal to R
 therefore does not mean that the engine is idle. Only busy reading 0 does. An
 npu reset clears both. A read returns the value in the npu_clk cycle in which
-the access is performed.
+the access is performed (see `Errors`_).
 
 AHB-Lite transfers
 ==================
@@ -242,9 +251,11 @@ A transfer starts with ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ, which
 are treated alike. IDLE and BUSY transfers get a zero-wait OKAY response. Only
 transfers with ``hsize`` = 3'b010 and ``haddr[1:0]`` = 0 are supported.
 
-Every response ends with ``hreadyout`` high. An OKAY response has ``hresp``
-low, and ``hrdata`` is valid in that cycle of a read only. An ERROR response
-takes two cycles, the first with ``hreadyout`` low and ``hresp`` high, the
+Every response ends with ``hreadyout`` high. Once ``hresetn`` has been
+applied, ``hreadyout`` is high and ``hresp`` low while no transfer to this
+slave is in its data phase. An OKAY response has ``hresp`` low, and
+``hrdata`` is valid in that cycle of a read only. An ERROR response takes two
+cycles, the first with ``hreadyout`` low and ``hresp`` high, the
 second with both high. An OKAY response means that the access was performed,
 and an ERROR response means that it was not and that it changed nothing. This
 holds across both resets.
@@ -284,7 +295,9 @@ Errors
 
 Each of these transfers gets ERROR and changes nothing. The AHB slave refuses
 its cases itself, with the ERROR response starting in the first cycle of the
-data phase. The npu side refuses its cases through the handshake.
+data phase. An access that the slave took before it saw the npu reset, and has
+not yet passed to the npu side, gets the same answer after its wait states.
+The npu side refuses its cases through the handshake.
 
 ==========  ==========================================================================
 Decided by  Transfer
@@ -301,18 +314,20 @@ npu side    any access, except a STATUS read, whose request reaches the npu side
             during its reset or is still unanswered when its reset ends
 ==========  ==========================================================================
 
-The npu side samples busy once while it handles an access, in the npu_clk
-cycle in which it takes the request. That is the cycle after the second
-npu_clk edge that follows the rise of ``req``. Busy falls on the npu_clk edge
-given under `STATUS`_, which is the edge that accepts the layer's last result
-beat or, at stride 2, can be the edge after the one that takes its last input
-beat. An access whose ``req`` rises at time t therefore gets ERROR for busy
-exactly when busy falls on or after the third npu_clk edge after t. At stride
-2 this includes accesses made after ROWS_DONE reads R, while the last input
-row is still arriving. Where an npu_clk edge falls within a flop's setup and
-hold window of the rise of ``req``, the npu side may take the request one
-cycle later. A write to CTRL with bit 0 = 0 while busy gets OKAY and has no
-effect.
+The npu side takes a request in the npu_clk cycle after the second npu_clk edge
+that follows the rise of ``req``, and it decides a refusal for busy in that
+cycle. It performs a register access in the next cycle. A read returns the
+values of that cycle, and a start or a write to LAYER or STATUS takes effect on
+the edge that ends it, the fourth npu_clk edge after the rise of ``req``. Busy
+falls on the npu_clk edge given under `STATUS`_, which is the edge that accepts
+the layer's last result beat or, at stride 2, can be the edge after the one
+that takes its last input beat. An access whose ``req`` rises at time t
+therefore gets ERROR for busy exactly when busy falls on or after the third
+npu_clk edge after t. At stride 2 this includes accesses made after ROWS_DONE
+reads R, while the last input row is still arriving. Where an npu_clk edge
+falls within a flop's setup and hold window of the rise of ``req``, the npu
+side may take the request one cycle later. A write to CTRL with bit 0 = 0 while
+busy gets OKAY and has no effect.
 
 Memory layouts
 ==============
@@ -397,9 +412,10 @@ SRAMs and staging  contents kept                                  no effect
 
 The internal npu reset is a flop that rises at the second npu_clk edge after
 ``npu_rst_n`` falls and falls at the fourth edge after it rises. The AHB slave
-sees it through a two-flop synchronizer, 2 to 3 hclk cycles later. npu_clk
-must run while ``npu_rst_n`` is low, because an access in flight ends only
-with the npu side's answer.
+sees it through a two-flop synchronizer, 2 to 3 hclk cycles later. Hold
+``npu_rst_n`` low for at least three npu_clk periods and two hclk periods
+(7.83 ns at the nominal periods). npu_clk must run while ``npu_rst_n`` is low,
+because an access in flight ends only with the npu side's answer.
 
 Where requests meet
 ===================
@@ -412,7 +428,7 @@ Accesses and resets
 +====================================+======================================================================+
 | AHB access whose address phase     | a STATUS read gets OKAY with 0, with no wait state once the slave    |
 | starts while ``npu_rst_n`` is low, | sees the reset. Every other access gets ERROR and is not performed,  |
-| or while the slave still sees the  | for a reset of any length.                                           |
+| or while the slave still sees the  | for any ``npu_rst_n`` pulse of the length that `Resets`_ requires.   |
 | npu side in reset                  |                                                                      |
 +------------------------------------+----------------------------------------------------------------------+
 | AHB access in flight when          | OKAY if the access was performed before the reset took effect, ERROR |
@@ -444,8 +460,8 @@ Registers, memories and streams
 +------------------------------------+----------------------------------------------------------------------+
 | Requests                           | Outcome                                                              |
 +====================================+======================================================================+
-| AHB read of CTRL, LAYER, STATUS,   | OKAY with the value in the npu_clk cycle of the access               |
-| ROWS_DONE or BUSY_CYCLES while     |                                                                      |
+| AHB read of CTRL, LAYER, STATUS,   | OKAY with the value in the npu_clk cycle in which the access is      |
+| ROWS_DONE or BUSY_CYCLES while     | performed (see `Errors`_)                                            |
 | busy                               |                                                                      |
 +------------------------------------+----------------------------------------------------------------------+
 | AHB write to STATUS while busy     | OKAY, tlast_error cleared if bit 2 is 1                              |
@@ -458,7 +474,10 @@ Registers, memories and streams
 | sequences interleaved              | the order is the master's responsibility                             |
 +------------------------------------+----------------------------------------------------------------------+
 | Tlast mismatch and a clearing      | tlast_error stays set                                                |
-| STATUS write in one npu_clk cycle  |                                                                      |
+| STATUS write that takes effect on  |                                                                      |
+| the edge that accepts the          |                                                                      |
+| mismatching beat or on the next    |                                                                      |
+| edge                               |                                                                      |
 +------------------------------------+----------------------------------------------------------------------+
 | Depthwise and pointwise reads of   | the depthwise unit is granted. The pointwise unit keeps its request  |
 | the parameter SRAM in one cycle    | and address and is granted in the first cycle without a depthwise    |

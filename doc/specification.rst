@@ -310,8 +310,9 @@ clock edge at the macro under ECO 1, so the count sets that macro's share of
 a layer's power.
 
 The AHB port's accesses that busy refuses are decided in one npu_clk cycle,
-the cycle in which the npu side takes the request. Vetchling-DSC interface,
-section Errors, gives that cycle in terms of the ports.
+the cycle in which the npu side takes the request, and a register access is
+performed in the next cycle. Vetchling-DSC interface, section Errors, gives
+both cycles in terms of the ports.
 
 Clocking and resets
 ===================
@@ -379,10 +380,14 @@ pin, which is why no other register uses an asynchronous reset. ``npu_rst``
 rises at the second npu_clk edge after ``npu_rst_n`` falls, and the registers
 take the reset at the next edge, so every register, and the two stream
 handshake flops in particular, changes only at a clock edge. ``npu_rst`` falls
-at the fourth npu_clk edge after ``npu_rst_n`` rises. Any pulse on
-``npu_rst_n`` gives an internal reset of at least one npu_clk cycle, provided
-that npu_clk runs and the pulse meets the minimum pulse width of the flops'
-clear pin.
+at the fourth npu_clk edge after ``npu_rst_n`` rises. ``npu_rst_n`` must be
+held low for at least the pulse that Vetchling-DSC interface, section Resets,
+gives, with npu_clk running. The fall
+can be seen one npu_clk edge late, and each of the reset synchronizer and
+the two synchronizers of the handshake can take a cycle more. Over a shorter
+pulse the AHB slave can miss the reset, or see it only after it has raised
+``req``, and the npu side, out of reset by the time it sees ``req``, then
+performs an access that began inside the pulse.
 
 A reset of the npu domain alone has these effects.
 
@@ -1171,9 +1176,11 @@ Run                             Checks
                                 next access at once or a cycle after ``hresetn``). The commit
                                 must be performed once or not at all, and the next write and the
                                 LAYER read after it must each get their own answer
-``+test=scan_exit +seed=12``    400 shift cycles in scan mode with random data on every chain,
-                                then both resets: reset values, weights and parameters read back
-                                unchanged, mini case bit-exact
+``+test=scan_exit +seed=12``    400 shift cycles in scan mode with random data on the scan
+                                inputs, then both resets: reset values, weights and parameters
+                                read back unchanged, mini case bit-exact. The RTL has no chains,
+                                and the netlist runs hold ``scan_en`` at 0, so no run shifts the
+                                stitched netlist's chains before a reset
 ``+test=random``, seeds 10, 11  random case order, gaps, holds, tlast errors, AHB gaps
 ==============================  ==================================================================
 
