@@ -7,7 +7,7 @@ XCHECK_DESIGN ?= design.json
 CHECKS_DIR ?= build/checks
 SCAN_SELFTEST_CHAIN ?= 3
 
-.PHONY: scan-check scan-check-selftest xcheck xcheck-selftest handoff-check handoff-check-selftest
+.PHONY: scan-check scan-check-selftest scan-exit-probe scan-exit-probe-selftest xcheck xcheck-selftest handoff-check handoff-check-selftest
 
 # Trace every chain of the stitched netlist and shift patterns through it
 scan-check: $(SCAN_NETLIST)
@@ -19,6 +19,20 @@ scan-check-selftest: $(SCAN_NETLIST)
 	  --self-test $(SCAN_SELFTEST_CHAIN) --fault cut
 	$(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan \
 	  --self-test $(SCAN_SELFTEST_CHAIN) --fault gate
+
+# Shift random data, leave the shift in each order and count the SRAM accesses; fails on any
+# access during the shift, and reports the writes while leaving it
+SCAN_EXIT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+scan-exit-probe: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_exit_probe.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_exit \
+	  --order documented --seeds $(SCAN_EXIT_SEEDS)
+	$(PYTHON) scripts/scan_exit_probe.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_exit \
+	  --order resets_first --seeds $(SCAN_EXIT_SEEDS)
+
+# Hold the parameter SRAM's chip enable high in a copy and see the shift check fail
+scan-exit-probe-selftest: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_exit_probe.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_exit \
+	  --self-test u_ctrl.u_param_sram.u_macro
 
 # Start the RTL and the synthesized netlist from X, reset them and check the control outputs
 xcheck: $(XCHECK_NETLIST)
