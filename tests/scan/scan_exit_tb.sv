@@ -64,6 +64,9 @@ module scan_exit_tb;
   int shift_cycles;
   int seed;
   string order;
+  realtime scan_en_fall;
+
+  always @(negedge scan_en) scan_en_fall = $realtime;
 
   // Free-running clocks whose periods the phases set
   initial begin
@@ -144,6 +147,7 @@ module scan_exit_tb;
       #20.0;
     end
     npu_rst_n = 1'b1;
+    $display("EXIT SCAN_EN LOW at %0t", scan_en_fall);
     #6.0;
     @(posedge hclk);
     #0.2;
