@@ -1179,8 +1179,8 @@ Run                             Checks
 ``+test=scan_exit +seed=12``    400 shift cycles in scan mode with random data on the scan
                                 inputs, then both resets: reset values, weights and parameters
                                 read back unchanged, mini case bit-exact. The RTL has no chains,
-                                and the netlist runs hold ``scan_en`` at 0, so no run shifts the
-                                stitched netlist's chains before a reset
+                                and the netlist runs hold ``scan_en`` at 0, so the stitched
+                                netlist's shift and exit are probed by scripts/scan_exit_probe.py
 ``+test=random``, seeds 10, 11  random case order, gaps, holds, tlast errors, AHB gaps
 ==============================  ==================================================================
 
@@ -1287,12 +1287,19 @@ The project's own scripts cover the rest.
 * scripts/clock_report.py, npu_clk insertion delay and skew with the macros.
 * scripts/scan_shift_check.py, which traces the 8 chains of the routed netlist
   and shifts patterns through them.
+* scripts/scan_exit_probe.py, which shifts random data through the routed
+  netlist, leaves the shift in the documented order or with the resets first,
+  and counts each macro's accesses. It fails on any access during the shift and
+  reports the writes while leaving it. In run R29 no macro was accessed during
+  the shift in any of the shipping netlists, and leaving the shift wrote a
+  weight or parameter word in 5 to 10 of 12 seeds in either order.
 * scripts/xcheck_reset.py, the four-state reset check of the RTL and the
   netlists, in which every control output must be known after reset.
 
 The first three were each seen to fail on a bad input made from the layout by
 scripts/layout_checks_selftest.py. The scan and reset checks have self-test
-targets that break a copy of the netlist or leave out the reset. The clock
+targets that break a copy of the netlist or leave out the reset, and the scan
+exit probe's self-test holds a macro's chip enable high in a copy. The clock
 script has not yet been seen to fail on a bad input.
 
 The block has one level, so flat timing is its own timing.
