@@ -13,6 +13,7 @@ import cell_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tests" / "scan" / "scan_exit_tb.sv"
+WRAPPER = ROOT / "tests" / "scan" / "scan_dut.sv"
 SIMULATE = ROOT / "tools" / "sim_run.sh"
 MACROS = 9
 LINE = re.compile(r"EXIT MACRO (\S+) shift (\d+) (\d+) exit (\d+) (\d+)")
@@ -22,7 +23,7 @@ KEPT = ("u_ctrl", "u_pw")
 def macro_name(path):
     """The macro's instance from the monitor's hierarchical name."""
     name = path.replace("\\", "").replace(" ", "")
-    name = re.sub(r"^scan_exit_tb\.dut\.", "", name)
+    name = re.sub(r"^scan_exit_tb\.u_dut\.dut\.", "", name)
     return re.sub(r"\.u_exit_monitor$", "", name)
 
 
@@ -30,7 +31,7 @@ def run_seed(work, netlist, seed, cycles, order, timeout):
     """Simulate one seed; return {macro: (shift accesses, shift writes, exit accesses, exit writes)}."""
     work.mkdir(parents=True, exist_ok=True)
     files = cell_models.model_list(work, work.parent / "cache", ROOT / "tb" / "macros")
-    files += [str(Path(netlist).resolve()), str(HARNESS)]
+    files += [str(Path(netlist).resolve()), str(WRAPPER), str(HARNESS)]
     file_list = work / "files.f"
     file_list.write_text("\n".join(files) + "\n")
     command = [str(SIMULATE), "gate", "scan_exit_tb", str(file_list), f"+seed={seed}", f"+cycles={cycles}",

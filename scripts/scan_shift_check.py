@@ -15,6 +15,7 @@ import cell_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
+WRAPPER = ROOT / "tests" / "scan" / "scan_dut.sv"
 SIMULATE = ROOT / "tools" / "sim_run.sh"
 
 
@@ -466,7 +467,7 @@ def run_simulation(work, netlist_path, streams, total, macro_dir, phase, timeout
         for cycle in range(total):
             handle.write("".join(str(streams[c][cycle]) for c in reversed(range(chains))) + "\n")
     files = cell_models.model_list(work, work.parent / "cache", macro_dir)
-    files += [str(Path(netlist_path).resolve()), str(HARNESS)]
+    files += [str(Path(netlist_path).resolve()), str(WRAPPER), str(HARNESS)]
     file_list = work / "files.f"
     file_list.write_text("\n".join(files) + "\n")
     plusargs = [f"+stimulus={stimulus_file}", f"+cycles={total}"]
