@@ -40,7 +40,7 @@ R26   8256044     derivative GDS,         +13.3 ps     0         +6.2 ps    0   
 R27   f34b8ec     release run, stopped    not run      not run   not run    not run   not run   none   not reached
                   out of memory
 R28   5d5b2e4     release run, all three  +13.3 ps     0         +6.2 ps    0         0         57.7k  63.5%
-R29   2656db7     scan exit probe         not run      not run   not run    not run   not run   none   not read
+R29   1f2275c     scan exit probe         not run      not run   not run    not run   not run   none   not read
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).

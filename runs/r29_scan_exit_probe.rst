@@ -15,8 +15,11 @@ left, before any reset can clear them.
 The netlists were built on this machine with ``make finish eco2-finish compact-finish
 grade-eco2-finish`` at four threads, from an empty build folder, at commits ``80bbc26`` and
 ``2744bc4``, which differ only in the probe's files and whose build inputs are those of Release
-1.6. Each was then probed at commit ``2656db7`` with ``make
-scan-exit-probe scan-exit-probe-selftest``, with ``SCAN_NETLIST`` set to its final netlist. No layout was signed off in this run.
+1.6. Each was then probed with ``make scan-exit-probe scan-exit-probe-selftest``, with
+``SCAN_NETLIST`` set to its final netlist, at commit ``2656db7`` and again at ``1f2275c``, which
+moved the netlist instance into the wrapper that the scan shift check shares. Both gave the same
+counts. ``make scan-check`` and its self-test passed at ``1f2275c`` on the product's netlist, and
+``make compact-scan-check`` on the derivative's. No layout was signed off in this run.
 
 The probe
 =========
@@ -58,9 +61,9 @@ whose chains ECO 1 and ECO 2 left unchanged. Every write to the weight or parame
 the first npu_clk edge after ``scan_en`` fell, for example in ``dsc_engine_eco2``, documented
 order, where ``scan_en`` fell at 16,127,252 ps::
 
-    EXIT WRITE scan_exit_tb.dut.u_ctrl.u_param_sram.u_macro.u_exit_monitor address bd at 16132252
-    EXIT WRITE scan_exit_tb.dut.u_ctrl.u_param_sram.u_macro.u_exit_monitor address fc at 16132252
-    EXIT WRITE scan_exit_tb.dut.u_pw.u_weight_sram.u_macro.u_exit_monitor address fe at 16132252
+    EXIT WRITE scan_exit_tb.u_dut.dut.u_ctrl.u_param_sram.u_macro.u_exit_monitor address bd at 16132252
+    EXIT WRITE scan_exit_tb.u_dut.dut.u_ctrl.u_param_sram.u_macro.u_exit_monitor address fc at 16132252
+    EXIT WRITE scan_exit_tb.u_dut.dut.u_pw.u_weight_sram.u_macro.u_exit_monitor address fe at 16132252
     exit: PASS no SRAM access during the shift in 12 seeds
 
 The self-test, with the parameter SRAM's ``ce_in`` tied high in a copy, failed the shift check
