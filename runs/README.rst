@@ -41,6 +41,7 @@ R27   f34b8ec     release run, stopped    not run      not run   not run    not 
                   out of memory
 R28   5d5b2e4     release run, all three  +13.3 ps     0         +6.2 ps    0         0         57.7k  63.5%
 R29   1f2275c     scan exit probe         not run      not run   not run    not run   not run   none   not read
+R30   ccaa0df     sign-off, all three     +13.3 ps     0         +6.2 ps    0         0         57.7k  63.5%
 ====  ==========  ======================  ===========  ========  =========  ========  ========  =====  ================
 
 R01 synthesized 51,047 cells and R04 50,879 (the synthesis figure counts the nine macros too).
@@ -103,7 +104,9 @@ SIGNOFF PASS for all three shipping configurations with R26's figures; its row g
 derivative's. R29 rebuilt the layouts of the three shipping configurations and Release 1.0 and
 probed a scan shift and the exit from it on their stitched netlists: no SRAM access during the
 shift, and in 5 to 10 of 12 random seeds a weight or parameter word written on the first
-npu_clk edge after ``scan_en`` fell, in both orders of leaving the shift that were tried.
+npu_clk edge after ``scan_en`` fell, in both orders of leaving the shift that were tried. R30
+ran ``make signoff`` after the scan harnesses came to share one wrapper, with SIGNOFF PASS for
+all three shipping configurations and R26's figures; its row gives the derivative's.
 
 Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff.rst``,
 ``r04_second_signoff.rst``, ``r05_leakage_recovery.rst``, ``r06_clean_rebuild.rst``,
@@ -113,4 +116,5 @@ Records: ``r01_trial_netlist.rst``, ``r02_first_route.rst``, ``r03_first_signoff
 ``r18_release_1_3.rst``, ``r19_bench_any_period.rst``, ``r20_release_1_4.rst``,
 ``r21_release_1_4_repeat.rst``, ``r22_bench_stride2_end.rst``, ``r23_eco2_signoff.rst``,
 ``r24_release_1_5.rst``, ``r25_compact_placement.rst``, ``r26_compact_signoff.rst``,
-``r27_release_out_of_memory.rst``, ``r28_release_1_6.rst`` and ``r29_scan_exit_probe.rst``.
+``r27_release_out_of_memory.rst``, ``r28_release_1_6.rst``, ``r29_scan_exit_probe.rst`` and
+``r30_signoff_scan_wrapper.rst``.
