@@ -423,6 +423,9 @@ Where requests meet
 Accesses and resets
 -------------------
 
+Where the previous transfer's wait states extend an address phase, this table
+counts it from its last cycle, the one that ends with ``hready`` high.
+
 +------------------------------------+----------------------------------------------------------------------+
 | Requests                           | Outcome                                                              |
 +====================================+======================================================================+
